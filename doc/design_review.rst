@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan's review worked concrete cases through the plan and recomputed its budgets, and found R1
+to R16. A second review of the plan found S1 to S4. Each row gives the failing case, its severity,
+the fix now in the specification or the reason for none, and what covers it. Bench runs are named
+as in the specification and sign-off checks by the names the sign-off command uses. Nothing that is
+marked planned has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 9 30 21
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With one block slot per SRAM pair, refilling a pair takes 32 read cycles, both synchronizers,
+       the registered in_ready and 16 beats, about 65 dsp_clk cycles against the 64 that two blocks
+       allow. The slice then gives about 1.46 to 1.48 samples a cycle instead of 1.5.
+     - Serious
+     - Four slots (both halves of each SRAM) with Gray-coded counts, and an admission rule that
+       raises in_ready for a first beat only when the block's read will start within 45 cycles.
+     - ``workload`` at several phase offsets, ``stalls`` with a bursting source (planned)
+   * - R2
+     - At FFT_POINTS = 128 the latency is about 290 cycles against 208 and the banks need 64 words.
+       At 32 the slice gives 1.0 samples a cycle against 1.5.
+     - Serious
+     - N stays at 64. A cell count far from 50,000 corrects the planned size in the documents.
+     - First synthesis count in the run records, ``workload`` figures (planned)
+   * - R3
+     - A swap takes effect 0 to 31 cycles after its request, so writes right after the swap's
+       response can land in the bank that becomes active. A 22-bit write into an unmasked 46-bit
+       word overwrites its neighbour. An idle filter never reaches a block boundary.
+     - Serious
+     - The BANK_SWAP response waits for the swap, which is immediate when the filter is idle.
+       STATUS shows the active bank. Coefficient writes are read-modify-writes (S2).
+     - ``bank_swap`` (planned)
+   * - R4
+     - The mirrored IFFT delivers y[n] with y[n + 32], and the reorder to time order (about 17
+       cycles) was missing from the latency table.
+     - Minor
+     - The reorder is in the plan (about 620 flops), and the budget is 204 of 208 cycles.
+     - ``workload`` latency figure (planned)
+   * - R5
+     - Periods written as 941.18 and 1,882.35 ps miss 2:1 by 0.01 ps, and the timer finds a 0.01 ps
+       window on every path between cfg_clk and dsp_clk.
+     - Serious
+     - Both SDC periods come from one variable.
+     - Sign-off ``slack`` in func on the AXI slave to register file paths (planned)
+   * - R6
+     - 3% of 941.18 ps is 28.24 ps and of 1,882.35 ps 56.47 ps, under the locked 28.3 and 56.5 ps.
+     - Serious
+     - The SDCs write the locked figures 28.3, 48, 56.5 and 300 ps.
+     - Sign-off ``sdc`` in every mode (planned)
+   * - R7
+     - in_rst_n falling just after an in_clk edge leaves the registered in_ready high for the next
+       edge, which takes a beat that the buffer in reset drops. The AXI readies fail the same way.
+     - Serious
+     - Each ready output is gated by its domain's synchronized reset.
+     - ``reset_in``, ``reset_dsp``, ``reset_cfg`` (planned)
+   * - R8
+     - A request held for one cfg_clk cycle is seen at two dsp_clk edges, so a clearing write or a
+       coefficient write acts twice.
+     - Minor
+     - Requests and responses pass as toggles.
+     - ``axi`` (planned)
+   * - R9
+     - In capture the AXI slave runs on scan_clk and the register file on dsp_clk. Clock groups
+       remove the bound that sign-off requires, and the crossings appear unsynchronized.
+     - Serious
+     - ``set_max_delay -ignore_clock_latency`` 0.94 ns with ``set_false_path -hold``, the tester
+       rule as the reason, and crossing entries for capture only.
+     - Sign-off ``constrained``, ``exceptions`` and ``crossings`` in capture (planned)
+   * - R10
+     - scan_in and scan_out timed on scan_clk in func leave a 118 ps window against dsp_clk through
+       the unconditional SI arc, about -2.9 ns of slack. scan_pulses_* into the OCC counters fail
+       the same way in shift.
+     - Serious
+     - In func and capture the scan ports are timed against their chain head's or tail's clock, with
+       heads and tails by the test pins. scan_pulses_* are static inputs with a bound.
+     - Sign-off ``slack`` and ``sdc`` on the test ports in all three modes (planned)
+   * - R11
+     - scan_mode rising 200 ps into a high phase of dsp_clk flips the mux with the gate open and
+       leaves a 200 ps runt on every dsp flop.
+     - Serious
+     - scan_en and scan_mode pass the OCC's synchronizer, the gate closes on a registered enable
+       before the mux can move, and the tester changes scan_mode only while scan_en is low.
+     - OCC zero-delay netlist simulation (planned)
+   * - R12
+     - Yosys ties an inferred clock gate's SE low, so in shift the registers behind it clock only
+       when their enable happens to be 1, and their chains corrupt.
+     - Minor
+     - The scan step reconnects every SE to scan_en.
+     - Scan shift simulation through every chain (planned)
+   * - R13
+     - A flow SDC with scan_mode at 0 holds the OCC gates' enables at 1, the flow's timer passes no
+       edge, and both fast domains go untimed and unrepaired.
+     - Minor
+     - The flow SDC leaves scan_mode and scan_en free. Only the sign-off SDCs hold them.
+     - CI flow through placement, which fails on an unconstrained endpoint (planned)
+   * - R14
+     - Insertion through the OCC gate and mux, a root buffer, two trunk levels, two gating levels
+       and a leaf comes to about 454 ps with RVT clock cells and 357 ps with LVT, against 350 ps.
+     - Serious
+     - SLVT clock cells, one gating level, gated nets listed for the tree builder, and a budget of
+       70, 110, 120 and 50 ps.
+     - Insertion and skew script on a trial tree and every routed run, sign-off ``clocks``
+       (planned)
+   * - R15
+     - Two regions of the first map start at about 65% while the south-west holds only the input
+       buffer at 16%.
+     - Minor
+     - Regions sized from the unit estimates (west 34%, middle 41%, east 24% of the core), each
+       starting near 54%.
+     - Density map of the first placement in its run record (planned)
+   * - R16
+     - The locked cells of 100,000 let the synthesized netlist hold 150,000 cells against the
+       planned 50,000.
+     - Serious, as raised
+     - No change. The limit is a ceiling at twice the estimate, because synthesis settings alone
+       move the count by half. The first synthesis corrects the planned size, and the outline joins
+       the locked limits at RTL freeze and binds the area.
+     - First synthesis count, sign-off ``size``, the die area goal at freeze (planned)
+   * - S1
+     - A dsp reset alone leaves the in side and the AXI slave unaware. The writer keeps filling
+       slots that the cleared reader no longer counts, so afterwards the reader takes stale slots
+       or the writer waits forever for a free one. The AXI slave keeps its readies high and waits
+       for a response toggle that the register file in reset never sends.
+     - Serious
+     - Every crossing sees its far side's reset. in_ready stays low until a four-phase clear of both
+       slot-count ends completes. While the dsp domain is in reset the AXI readies are low, open
+       transfers end with SLVERR and both toggle ends are cleared. A cfg reset clears the register
+       file's toggles.
+     - ``reset_dsp``, ``reset_in``, ``reset_cfg`` (planned)
+   * - S2
+     - A staging register commits a coefficient word only when its second half is written.
+       Software that changes COEF[5] alone never changes the bank, and a later write to another
+       word's half commits the stale staged value, after a swap even into the new shadow bank.
+     - Serious
+     - Each coefficient write is a read-modify-write of the shadow word, and changes its own
+       coefficient and no other.
+     - ``bank_swap`` with single-coefficient writes and read-back, ``axi`` (planned)
+   * - S3
+     - A reset asserted asynchronously reaches the ready gates anywhere in the cycle. in_rst_n
+       falling 100 ps before an in_clk edge drops in_ready inside the source's setup window, so the
+       source and the slice can disagree on whether that beat was taken. ASAP7 also has no scan
+       flop with an asynchronous clear to build the synchronizer from.
+     - Serious
+     - Both edges of each reset pass two plain flops. The domain reset is a register, so every
+       ready changes only on a clock edge and falls at the edge at which its logic enters reset.
+       scan_mode bypasses the synchronizer.
+     - ``reset_in``, ``reset_dsp``, ``reset_cfg``, sign-off ``crossings`` (planned)
+   * - S4
+     - Counting 16 beats with no rule for in_last, one short block from the source, or a source
+       that resumes mid-block after an in reset, leaves every later block built from the tail of one
+       source block and the head of the next, and nothing realigns it.
+     - Serious
+     - in_last ends a block. A short block is discarded, and a 16th beat without in_last discards
+       the block and drops beats through the next in_last. Each discard counts in FRAME_ERRORS.
+     - ``reset_in`` with the source mid-block (planned). Short and overlong blocks: planned.

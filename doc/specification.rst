@@ -1,0 +1,904 @@
+Receive equalizer slice
+=======================
+
+The receive equalizer slice ``rxeq_slice`` is one of 32 slices that together equalize one
+wavelength of the metro PAM4 transceiver's SSB direct-detection receiver. Each slice takes every
+32nd overlap-save block of reconstructed field samples and removes the fiber's chromatic
+dispersion in the frequency domain. It then equalizes the in-phase part with a 7-tap half-symbol
+feedforward equalizer (FFE) and a 2-tap feedback equalizer, both LMS-adapted, and sends one PAM4
+decision with a 6-bit reliability per dsp_clk cycle to the reassembly block. The far end uses
+Tomlinson-Harashima precoding, so the feedback equalizer wraps its result modulo the precoder's
+interval before the slicer. Receiver DSP in general is described in L. N. Binh, "Digital
+Processing: Optical Transmission and Coherent Receiving Techniques", section 1.2.5.
+
+The block is signed off on ASAP7 at SS, 0.63 V, 100 C with 5% OCV, and for hold also at FF, in three
+modes (``func``, ``shift``, ``capture``). It is one flat level. At about 50,000 cells and nine small
+SRAMs a flat run to GDS is short, and a partition would add abstracts, a flat-timing script and a
+split IR budget without making closure easier.
+
+Rates
+-----
+
+A block holds N = 64 samples (the parameter ``FFT_POINTS``), 16 of which overlap the block
+before it, so it brings N - 16 = 48 new samples, or 24 symbols at two samples a symbol. A slice
+reads one block every N/2 = 32 dsp_clk cycles. That is 2(N - 16)/N = 1.5 new samples, or 0.75
+symbols, per cycle, and the 32 slices give 32 x 0.75 x 1.0625 GHz = 25.5 GBd.
+
+The input port carries four samples per in_clk beat, 2.5 GS/s. A slice needs 64 samples every 32
+dsp_clk cycles (30.1 ns), which is 2.125 GS/s, so at full rate in_valid is high for 16 of every 18.8
+in_clk cycles, 85% of the time.
+
+Data flow
+---------
+
+Blocks flow west to east through the units below. Every unit after the input buffer runs on
+``dsp_clock`` (dsp_clk behind its OCC) with the synchronous reset ``dsp_reset``. Cell counts are
+estimates from the plan until the first synthesis replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 40 14 10
+
+   * - Unit
+     - Module
+     - Job
+     - SRAM
+     - Cells (estimate)
+   * - Input buffer
+     - ``rxeq_in_buffer``
+     - Four block slots written on in_clk and read on dsp_clk, the crossing, read order for the
+       first butterfly
+     - 4 x 1R1W 32x46
+     - 2,000
+   * - FFT
+     - ``rxeq_fft``
+     - 64-point radix-2^2 DIF, two parallel paths (MDC), bit-reversed output
+     - 1 x 1R1W 32x46
+     - 13,000
+   * - Dispersion filter
+     - ``rxeq_cd_filter``
+     - Two complex products a cycle, active and shadow coefficient banks
+     - 2 x 1P 32x46
+     - 6,000
+   * - IFFT
+     - ``rxeq_ifft``
+     - Mirrored DIT pipeline, in-phase part only at the last stage, overlap drop, reorder to time
+       order
+     - 1 x 1R1W 32x46
+     - 12,500
+   * - FFE
+     - ``rxeq_ffe``
+     - 7 taps at half-symbol spacing, delayed LMS
+     -
+     - 6,000
+   * - Feedback equalizer
+     - ``rxeq_dfe``
+     - 2 taps, modulo wrap, PAM4 slicer, reliability, delayed LMS
+     -
+     - 2,000
+   * - Snapshot
+     - ``rxeq_snapshot``
+     - Captures 1,024 equalizer input samples, four to a word
+     - 1 x 1P 256x32
+     - 800
+   * - AXI slave
+     - ``rxeq_axi_slave``
+     - AXI4-Lite on cfg_clk, one outstanding transfer each way
+     -
+     - 1,500
+   * - Register file
+     - ``rxeq_regs``
+     - Control, taps, counters and the SRAM windows, on dsp_clk
+     -
+     - 2,500
+   * - OCCs
+     - ``rxeq_occ`` (two)
+     - At-speed pulses and the scan clock mux for dsp_clk and in_clk
+     -
+     - 200
+
+``rxeq_ffe`` and ``rxeq_dfe`` sit inside ``rxeq_equalizer``. SRAMs, clock gates, clock muxes and
+synchronizers are used only through the wrappers ``rxeq_sram_1r1w_32x46``, ``rxeq_sram_1p_32x46``,
+``rxeq_sram_1p_256x32``, ``rxeq_clock_gate``, ``rxeq_clock_mux``, ``rxeq_sync`` and
+``rxeq_reset_sync``. Every SRAM returns read data after the clock edge that samples the read and
+holds it until the next read.
+
+Sample formats
+~~~~~~~~~~~~~~
+
+Before the FFT a sample is 20 bits, {Q[9:0], I[9:0]}, each part signed. Beat b (0 to 15) of a block
+carries x[4b + m] in in_data[20m + 19 : 20m], m = 0 to 3. From the FFT to the IFFT's input a complex
+value is 32 bits, {im[15:0], re[15:0]}. The equalizers take 8-bit signed in-phase samples.
+
+Unit streams
+~~~~~~~~~~~~
+
+Each unit passes a block as consecutive valid cycles with a ``first`` flag on the first, and blocks
+may follow back to back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Stream
+     - Cycles
+     - Cycle contents
+   * - Input buffer to FFT
+     - 32
+     - Cycle n (0 to 31) carries x[n] on ``fft_upper`` and x[n + 32] on ``fft_lower``.
+   * - FFT to filter, filter to IFFT
+     - 32
+     - Cycle q carries bin bitrev5(q) on the upper lane and bin bitrev5(q) + 32 on the lower lane.
+   * - IFFT to equalizers and snapshot
+     - 29
+     - Cycle c carries kept samples s[2c] (``out_sample0``) and s[2c + 1].
+   * - Decisions
+     - 24
+     - One sent symbol a cycle, ``dec_last`` with the 24th.
+
+Input buffer
+------------
+
+Framing
+~~~~~~~
+
+A block is exactly 16 beats and ``in_last`` ends it, so a source that loses or adds a beat is
+realigned at its next in_last. A short block, or one whose 16th beat lacks in_last, is discarded
+and its slot reused, as the interface specification details. Each discarded block gives one
+``frame_error`` pulse in the dsp domain for FRAME_ERRORS. Blocks lost to a reset are not counted.
+
+Slots and read order
+~~~~~~~~~~~~~~~~~~~~
+
+The four input SRAMs form pair A (``u_ram_a0``, ``u_ram_a1``) and pair B (``u_ram_b0``,
+``u_ram_b1``). Each beat is written in one in_clk cycle to both SRAMs of a pair. Samples 4b and 4b +
+1 go to SRAM 0 and samples 4b + 2 and 4b + 3 to SRAM 1, at word 16h + b of slot half h, with the
+lower sample in bits 19:0. Each 32-word SRAM holds two blocks, so there are four slots, used in the
+order pair A half 0, pair B half 0, pair A half 1, pair B half 1.
+
+Because x[n] and x[n + 32] lie in one SRAM (words j and j + 8), the reader reads one word a cycle,
+alternating between words j and j + 8 and between the two SRAMs of the pair. A small reorder
+register then presents x[n] with x[n + 32]. A block occupies its slot for 32 read cycles.
+
+Full and free slot counts are 3-bit Gray codes (modulo 8), each crossing through a two-flop
+synchronizer. The SRAM data crossing is qualified by the full count.
+
+Admission
+~~~~~~~~~
+
+The latency budget leaves 45 dsp_clk cycles from a block's first beat to the start of its first
+read. The writer therefore raises in_ready for a block's first beat only when that block's read is
+certain to start within 45 cycles. Beats 2 to 16 of an admitted block are never stalled by the
+slice.
+
+The reader starts a block as soon as the synchronized full count shows it, or right after the block
+before it, and reads blocks back to back. The free count reaches the writer too late to show how
+far the reader has got, so the writer keeps a model of the reader's backlog, the time until the
+reader has read every committed block. The model counts tenths of a dsp_clk cycle and falls by 1.7
+cycles every in_clk cycle. When a block is committed (its 16th beat with in_last), the model adds 32
+cycles to the later of the current backlog and 4.0 cycles, the longest time from a commit to the
+first read of an idle reader. in_ready rises for a first beat only if the backlog at that beat is at
+most 45 cycles and fewer than four blocks are committed and not yet freed. The in_ready register is
+set one in_clk cycle ahead, so the writer tests the backlog 1.7 cycles early against 46.7.
+
+The table follows one block sent back to back, in dsp_clk cycles from its first beat. The in_clk
+period is 1.7 cycles, and a synchronizer may resolve at the first or the second edge after a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Cycles
+   * - 16th beat accepted, full count register updated on the same edge
+     - 25.5
+   * - Full count at the reader's second synchronizer stage
+     - 26.5 to 28.5
+   * - First read, reader idle (next edge)
+     - 27.5 to 29.5
+   * - First read, reader busy (end of the backlog)
+     - at most 45
+   * - First sample pair into the FFT
+     - 3 after the first read
+
+The 16th beat's SRAM write comes one in_clk cycle after the count update, but it lands in word 15,
+which the reader reads 29 cycles after its first read. A block whose backlog at its first beat lies
+between 29.5 and 45 cycles finds the reader free just as its data is ready or later, so the
+admission window for full throughput is 15.5 cycles, about 9 in_clk cycles. At full rate the source
+is held off about 2.8 in_clk cycles between blocks, and the slice takes exactly 1.5 new samples a
+cycle. With four slots and at most a 45-cycle backlog, a slot is always free when the backlog test
+passes, so the slot test never binds in operation and serves as a guard.
+
+The model assumes the nominal ratio of 1.7. An in_clk that runs fast against dsp_clk makes it
+optimistic by the frequency offset times the backlog, a small fraction of a cycle over at most 77
+cycles, which the 4 cycles of margin in the latency budget cover. A block with a pause inside it
+commits late and is read late, and the model then holds back the blocks after it, so no other block
+is delayed beyond 45 cycles. The bench checks the result through each block's overall latency.
+
+Transforms
+----------
+
+The arithmetic below is bit-exact, and the reference model in ``model/`` computes the same values.
+The operators are::
+
+    rshift(v, s) = (v + (1 << (s - 1))) >> s     arithmetic shift, round half up; rshift(v, 0) = v
+    sat(v, b)    = v saturated to b-bit signed
+    wrap10(v)    = the low 10 bits of v, read as signed
+    -j * (re, im) = (im, -re)          +j * (re, im) = (-im, re)
+
+Twiddles for group size G and exponent e are wr = floor(1024 cos(2 pi e / G) + 0.5) and
+wi = floor(-1024 sin(2 pi e / G) + 0.5), so W = wr + j wi is close to 1024 exp(-j 2 pi e / G)::
+
+    twf(z, G, e) = (rshift(zr*wr - zi*wi, 11), rshift(zr*wi + zi*wr, 11))                  # x W / 2
+    twi(z, G, e) = (sat(rshift(zr*wr + zi*wi, 10), 16), sat(rshift(zi*wr - zr*wi, 10), 16))  # x conj(W)
+
+FFT
+~~~
+
+The FFT takes x[0..63] (10-bit complex) and leaves position p holding X[bitrev6(p)] / 4::
+
+    for m in 0, 1, 2:
+      G = 64 >> 2m
+      for B in 0, G, 2G, ... < 64:
+        for n in 0 .. G/2-1:                                          # BF2I
+          a = x[B+n]; b = x[B+n+G/2]; x[B+n] = a + b; x[B+n+G/2] = a - b
+        for h in 0, 1:                                                # BF2II
+          S = B + h*G/2
+          for n in 0 .. G/4-1:
+            a = x[S+n]; b = x[S+n+G/4]; if h: b = -j*b
+            x[S+n] = a + b; x[S+n+G/4] = a - b
+        if m < 2:                                                     # every element, e = 0 too
+          for h in 0, 1; r in 0, 1; n in 0 .. G/4-1:
+            p = B + h*G/2 + r*G/4 + n; x[p] = twf(x[p], G, n*(h + 2r))
+
+No overflow is possible. After m = 0 the values need 11 bits (BF2I), 12 (BF2II) and 12 after the
+twiddle (magnitude at most 1,450). After m = 1 they need 13, 14 and 14 (at most 4,104), and after
+m = 2 they need 15 and 16. The outputs are 16-bit signed. Position 2q leaves on cycle q's upper
+lane as bin bitrev5(q), and position 2q + 1 on the lower lane as bin bitrev5(q) + 32.
+
+The longest delay line is the 16-cycle delay-commutator after the first butterfly. It is a 32-entry
+ring in ``u_fft.u_delay_ram``, read 16 entries behind the write. A word holds both paths' samples at
+11 + 11 bits, the first stage's full growth. The delay-commutators add up to 31 cycles.
+
+Dispersion filter
+~~~~~~~~~~~~~~~~~
+
+Each bin is multiplied by its coefficient H[k], which has 11-bit signed parts with 1.0 = 512::
+
+    Y[k] = (sat(rshift(Xr*Hr - Xi*Hi, 9), 16), sat(rshift(Xr*Hi + Xi*Hr, 9), 16))
+
+Coefficient word w holds bin bitrev5(w) in bits 21:0 and bin bitrev5(w) + 32 in bits 43:22, each as
+{im[10:0], re[10:0]}, with bits 45:44 zero. The words are in the FFT's output order, so the filter
+reads word q on cycle q from the active bank. AXI accesses reach only the shadow bank. Because the
+single-port SRAMs have no write mask, a coefficient write is a read-modify-write of the shadow word,
+and every accepted write changes its own coefficient and no other.
+
+A bank swap takes effect between blocks. It happens at once when no block is in the filter, and
+otherwise after the current block's last pair has read its coefficients and before the next block's
+first. The register file answers the BANK_SWAP write only then. Bank 0 is active after
+reset. Reset does not clear the coefficient SRAMs, and software loads both banks.
+
+The coefficients for a fiber length come from the dispersion transfer function
+H(w) = exp(-j (beta2 / 2) w^2 L) (Binh, section 2.5.1). Software inverts it, windows and delays the
+impulse response to fit the reach below, and takes its 64-point transform.
+
+IFFT
+~~~~
+
+The IFFT takes position p holding Y[bitrev6(p)], as the filter delivers it, and gives y[n] in
+natural order. Every value stays 16-bit signed, since butterfly outputs are halved and twiddle
+outputs saturate::
+
+    for m in 2, 1, 0:
+      G = 64 >> 2m
+      for B in 0, G, ... < 64:
+        if m < 2:
+          for h in 0, 1; r in 0, 1; n in 0 .. G/4-1:
+            p = B + h*G/2 + r*G/4 + n; x[p] = twi(x[p], G, n*(h + 2r))
+        for h in 0, 1:                                                # inverse BF2II
+          S = B + h*G/2
+          for n in 0 .. G/4-1:
+            a = x[S+n]; b = x[S+n+G/4]
+            s = (rshift(ar+br, 1), rshift(ai+bi, 1)); d = (rshift(ar-br, 1), rshift(ai-bi, 1))
+            if h: d = +j*d
+            x[S+n] = s; x[S+n+G/4] = d
+        for n in 0 .. G/2-1:                                          # inverse BF2I
+          a = x[B+n]; b = x[B+n+G/2]
+          x[B+n] = (rshift(ar+br, 1), rshift(ai+bi, 1)); x[B+n+G/2] = (rshift(ar-br, 1), rshift(ai-bi, 1))
+
+Only the real part is used. The equalizer sample is y8[n] = sat(yr[n], 8), and overall y8 is close
+to the circular convolution of x with the filter's impulse response, divided by 4. The model checks
+this against a direct convolution in its self-test.
+
+The IFFT's longest delay line, in ``u_ifft.u_delay_ram``, sits ahead of the last inverse BF2I, which
+pairs positions p and p + 32 that arrive 16 cycles apart. Only the real parts are still needed
+there, so a word holds two 16-bit real samples. The pipeline then delivers y[n] with y[n + 32], and
+an output reorder of the 8-bit samples (about 620 flops, the second half double-buffered) puts them
+in time order, two a cycle.
+
+Overlap and reach
+~~~~~~~~~~~~~~~~~
+
+The kept samples are s[i] = y8[6 + i], i = 0 to 57: ten warm-up samples (block samples 6 to 15) and
+the 48 new ones. The equalizers restart every block from its own overlap, because consecutive
+blocks of one slice are 32 blocks apart in time. The filter's impulse response must therefore be
+causal and at most 7 taps long (taps 0 to 6), so that no kept sample contains circular wrap. That
+is 6 sample intervals, 118 ps at 51 GS/s.
+
+Equalizers
+----------
+
+The FFE follows Binh, section 6.2.1 (with 6.2.1.6 for the MSE criterion and its LMS form), and the
+feedback equalizer section 6.2.2. A block gives FFE symbols k = 0 to 25, and symbol k uses
+s[2k + i], i = 0 to 6. Symbols 0 and 1 are warm-up symbols, decided but not sent, and they seed the
+feedback taps. Symbols 2 to 25 are sent. The global symbol index j counts every FFE symbol since
+reset, warm-up symbols included.
+
+FFE
+~~~
+
+The FFE has seven 20-bit signed saturating accumulators cacc_i, and the tap value is
+c_i = cacc_i >> 8 (12-bit signed, 1.0 = 512). After reset c_3 = 512 (cacc_3 = 512 << 8) and the
+other taps are 0. A register write sets cacc_i = value << 8. The output is::
+
+    z_j = rshift(sum_i c_i(j) * s[2k + i], 7)  mod 2^10
+
+Only its low 10 bits matter. They are read as 10-bit signed in the feedback domain, where 1.0 is 128
+LSB and the precoder's modulo interval [-4, 4) is [-512, 512), so the wrap is a truncation.
+
+Feedback equalizer
+~~~~~~~~~~~~~~~~~~
+
+The two 18-bit signed saturating accumulators bacc_1 and bacc_2 give b_i = bacc_i >> 8 (10-bit
+signed, 1.0 = 128), and both reset to 0. A decided symbol has the level a_j = 2 sym_j - 3. Within a
+block, symbol 0 takes both earlier levels as 0 and symbol 1 takes the level two back as 0::
+
+    v_j = wrap10(z_j - b_1(j) * a_(j-1) - b_2(j) * a_(j-2))
+    sym_j = (v_j + 512) >> 8                     0 to 3, sent as dec_symbol
+    e_j = 128 * a_j - v_j                        -127 to 128
+    reliability_j = min(63, (128 - |e_j|) >> 1)
+
+The loop must use decision k for symbol k + 1 on the next cycle. The tap-2 term is subtracted a
+stage early, since decision k - 1 is known a cycle ahead. For tap 1 the four candidates z - b_1 a (a
+= -3, -1, 1, 3, formed by shifts and adds) are wrapped and sliced in parallel, and the previous
+decision selects one with a 4:1 mux. The loop is then one register and one mux.
+
+LMS
+~~~
+
+Both updates are delayed by exactly D_F = D_B = 16 symbols::
+
+    u_i(j) = rshift(e_j * s[2k + i], ffe_step)          sent symbols only, else 0
+    w_1(j) = rshift(e_j * a_(j-1), dfe_step)            sent symbols only, else 0
+    w_2(j) = rshift(e_j * a_(j-2), dfe_step)            sent symbols only, else 0
+    cacc(j+1) = sat20(cacc(j) + (ffe_adapt ? u(j + 1 - D_F) : 0))
+    bacc(j+1) = sat18(bacc(j) - (dfe_adapt ? w(j + 1 - D_B) : 0))
+
+Symbol j uses c(j) and b(j), and an index below 0 gives no update. Symbol j's error therefore first
+affects symbol j + 16. The delay counts symbols, not cycles, so pending updates are held across the
+gaps between blocks until the symbols that must see them. The adapt bits and steps are static while
+traffic runs. A tap write takes effect for the next symbol that enters the FFE.
+
+Snapshot
+--------
+
+The snapshot taps the IFFT's output stream. After an arm it stores 1,024 consecutive kept samples,
+all 58 of each block over about 18 blocks, four to a word of ``u_snapshot.u_ram``. Its register
+behaviour is in the interface specification.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 20 28
+
+   * - Role
+     - Instances
+     - Kit macro
+     - Word
+   * - Input slots
+     - ``u_in_buffer.u_ram_a0``, ``a1``, ``b0``, ``b1`` (write in_clk, read dsp_clk)
+     - fakeregfile_32x46
+     - Two 20-bit samples
+   * - FFT delay line
+     - ``u_fft.u_delay_ram``
+     - fakeregfile_32x46
+     - Two complex samples, 11 + 11 bits
+   * - IFFT delay line
+     - ``u_ifft.u_delay_ram``
+     - fakeregfile_32x46
+     - Two 16-bit real samples
+   * - Coefficient banks
+     - ``u_cd_filter.u_coef_ram0``, ``u_coef_ram1``
+     - fakeram_32x46
+     - Two coefficients, 11 + 11 bits
+   * - Snapshot
+     - ``u_snapshot.u_ram``
+     - fakeram7_256x32
+     - Four 8-bit samples
+
+Unused data bits are written as zero and never read, and the register files' write mask is tied to
+all ones. The kit has no usable simulation model for the register files or for fakeram7_256x32, so
+the project's own models in ``tb/models/`` carry the LEF's pins and serve every simulation. A write
+stores its data, and a read of the word being written in the same cycle returns the old word. The
+macros' Liberty views are typical only, so they carry the 10% derate, and figures that depend on
+them are estimates.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 30 28
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - dsp_clk
+     - 941.176 ps (1,062.5 MHz)
+     - Chip PLL
+     - Datapath, SRAM reads, register file, snapshot
+   * - in_clk
+     - 1,600 ps (625 MHz)
+     - Field-reconstruction block, asynchronous to dsp_clk
+     - Input buffer write side
+   * - cfg_clk
+     - 1,882.353 ps (531.25 MHz)
+     - PLL divide-by-two, rising edges aligned with dsp_clk
+     - AXI slave
+   * - scan_clk
+     - 10 ns (100 MHz)
+     - Tester
+     - Scan shift, slow capture of the cfg domain
+
+dsp_clk and cfg_clk are related and timed together, with no clock groups and no synchronizers
+between them. The SDCs derive both periods from one variable (cfg = 2 x dsp), because periods that
+miss 2:1 by 0.01 ps leave the timer a 0.01 ps window on every path between them. in_clk is
+asynchronous to both. Setup uncertainty is the specification's 28.3, 48, 56.5 and 300 ps for
+dsp_clk, in_clk, cfg_clk and scan_clk, which is 3% of each period rounded up, and hold uncertainty
+is 8 ps. The OCC gates and muxes pass their clocks through, so no generated clocks are needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 38 28
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - dsp and in domains clocked by
+     - cfg domain clocked by
+   * - func
+     - 0
+     - 0
+     - dsp_clk and in_clk through the open OCC gates
+     - cfg_clk
+   * - shift
+     - 1
+     - 1
+     - scan_clk through the OCC muxes
+     - scan_clk through ``u_cfg_clock_mux``
+   * - capture
+     - 1
+     - 0
+     - One or two at-speed pulses from each OCC
+     - scan_clk, one slow pulse
+
+In a capture cycle the tester pulses either the OCC clocks or scan_clk, never both. The paths
+between the cfg domain on scan_clk and the dsp domain in capture (the AXI slave to register file
+interface and the lock-up latches) therefore get ``set_max_delay -ignore_clock_latency`` of 0.94 ns
+with ``set_false_path -hold``, with that tester rule as the written reason, and crossing entries for
+capture only. Clock groups would remove the bound, which sign-off does not accept.
+
+The flow's own SDC leaves scan_mode and scan_en free, so that the functional and the scan clocks
+both reach every register during repair. An ICG whose enable is held at 1 passes no edge in the
+flow's timer, so case analysis on scan_mode there would leave both fast domains untimed. Only the
+three sign-off SDCs hold the two pins by case analysis.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - dsp_rst_n, in_rst_n, cfg_rst_n
+     - Pin, own domain
+     - ``rxeq_reset_sync``, both edges through two flops
+   * - Full slot count (3-bit Gray)
+     - in, dsp
+     - Two-flop synchronizer
+   * - Free slot count (3-bit Gray)
+     - dsp, in
+     - Two-flop synchronizer
+   * - Input SRAM words
+     - in, dsp
+     - Qualified by the full count
+   * - Frame error count (3-bit Gray)
+     - in, dsp
+     - Two-flop synchronizer
+   * - Clear request, which is high during in_reset
+     - in, dsp
+     - Two-flop synchronizer
+   * - Reader state (acknowledge, and restart after a dsp reset), changing one bit at a time
+     - dsp, in
+     - Two-flop synchronizer
+   * - dsp_reset
+     - dsp, cfg
+     - Timed register path (related clocks)
+   * - cfg_reset
+     - cfg, dsp
+     - Read directly, timed
+   * - Request and response toggles with their fields
+     - cfg, dsp
+     - Timed at 2:1, each toggle acts once
+   * - scan_en, scan_mode
+     - Pin, each OCC clock
+     - Three-flop synchronizer
+
+Every asynchronous crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 0.94 ns, the
+specification's longest bound, with ``set_false_path -hold``. A request held for one cfg_clk cycle
+is seen at two dsp_clk edges, so requests and responses between the AXI slave and the register file
+pass as toggles and act once. The request fields stay still from the toggle to the answer.
+
+Resets
+------
+
+Each port reset passes ``rxeq_reset_sync``, two plain flops on the domain's clock with no
+asynchronous clear, so both assertion and release are synchronized. The domain resets
+``dsp_reset``, ``in_reset`` and ``cfg_reset`` are active high register outputs. Each rises at the
+second clock edge after its pin falls and falls at the second edge after its pin rises, so the
+clock must run during reset. Every functional register has a synchronous reset or none, because no
+ASAP7 scan flop has an asynchronous clear. Datapath registers have none, and control and valid bits
+have one. In scan_mode the synchronizer is bypassed and the domain reset is the inverted pin.
+
+Each ready output (in_ready, cfg_awready, cfg_wready, cfg_arready) is its ready register ANDed with
+the inverted domain reset. Both are registers, so every output changes only on a clock edge. A
+ready falls at the edge at which the logic behind it enters reset, a transfer at that edge is taken
+by logic that is not yet in reset, and no later transfer is taken until the reset ends.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+Every crossing sees the reset of its far side. What each reset does at the ports and registers is
+given in the interface specification. Inside the block the sides behave as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Reset
+     - Own side
+     - in and dsp crossing, far side
+     - cfg and dsp crossing, far side
+   * - in alone
+     - in_ready low, the block being written is lost, the in side's counts are held at zero and its
+       clear request is high.
+     - The dsp side discards complete blocks not yet read, starts no new block, and finishes a block
+       already being read, whose decisions are sent.
+     - Not affected.
+   * - dsp alone
+     - Every dsp unit restarts. Blocks in flight are lost and dec_valid is low. The SRAM contents
+       are kept.
+     - The in side sees the reader's restart, drops its in_ready and its partial block, and holds
+       its counts at zero with its clear request high.
+     - The AXI slave sees dsp_reset. Its readies are low, every open transfer ends with SLVERR and
+       both ends of the toggles are cleared.
+   * - cfg alone
+     - The AXI slave restarts and every transfer in flight is lost.
+     - Not affected.
+     - The register file clears its toggle state and takes no request. An access it had already
+       taken runs to its end and its answer is dropped. Registers, taps and counters keep their
+       values.
+
+After either reset of the input crossing the two ends clear the slot counts with a four-phase
+handshake. The in side holds its clear request high while it is in reset or sees the reader's
+restart, which a dsp reset sets. The dsp side, once out of reset and with no block being read (or
+restarting), clears its end and raises the acknowledge. The in side then drops the request, the dsp
+side drops the acknowledge, and the in side admits blocks again once it sees the acknowledge low.
+Two crossings each way take about 20 ns after the later reset ends, plus the rest of any block still
+being read. Because the dsp side waits for the read to finish, a restarted writer can never
+overwrite a slot that is still being read.
+
+Test
+----
+
+Each OCC (``u_occ_dsp`` on dsp_clk, ``u_occ_in`` on in_clk) has a latch-based clock gate on the
+free-running port clock and a clock mux that selects scan_clk while scan_mode and scan_en are both
+high. A state machine on the free-running clock synchronizes scan_en and scan_mode through three
+flops each, and only its registers drive the gate's enable. In func the gate is open. When scan_mode
+rises the gate closes before scan_en can move the mux. After scan_en falls in test mode the gate
+opens for exactly the count on the OCC's pulse port (0, 1 or 2, with 3 giving 2) and then stays
+closed until scan_en has risen and fallen again. The latch makes every pulse whole. The machine has
+no reset and reaches its proper state within four cycles of stable scan_mode and scan_en. The OCC
+flops are not scanned, because they make the test clocks. The cfg domain uses a plain clock mux to
+scan_clk, selected by scan_mode.
+
+The tester must keep these rules:
+
+* scan_mode changes only while scan_en is low, and stays still through a test session.
+* scan_en rises no sooner than five in_clk cycles (8 ns) after scan_mode rises, so that both gates
+  are closed by then.
+* scan_clk is held low for a scan_clk period around every scan_mode and scan_en edge.
+* scan_en stays low for at least 20 ns in each capture.
+* scan_pulses_dsp and scan_pulses_in are set before scan_en falls and held through the capture.
+* dsp_clk and in_clk run through every test mode.
+
+The OCC's first capture pulse comes at least two full cycles of its clock after scan_en falls at
+the pin (1.9 ns on dsp_clk), so scan_en must have settled at every scan flop by then. Its arrival is
+read from the shift-mode report.
+
+Every flop other than the OCCs' and the reset synchronizers' is a scan flop (SDFH, QN output only,
+so chains invert). The OCC flops make the test clocks, and the reset synchronizers are bypassed in
+scan_mode, so neither needs to be controlled through a chain. The data synchronizers are scanned. The flops form 24 chains whose lengths differ by at most 10%. A chain may
+cross domains with a lock-up latch at each change, never ends on a synchronizer's first stage, and
+is stitched by placement with heads and tails by the south test pins. There is one level of clock
+gating below the OCCs. Yosys infers an ICGx1 for each register enable before flop mapping, with the
+units' idle conditions folded into those enables. Yosys can only tie an inferred gate's SE low, so
+the scan step reconnects every SE to scan_en, and the shift simulation covers chains behind inferred
+gates.
+
+Two OCC results are handed off with the block. A zero-delay simulation of the final netlist must
+show exactly the programmed one or two pulses per capture trigger, none while scan_en is high, and
+no partial pulse at any switch between scan_clk and the functional clock. It covers entering and
+leaving test mode and every shift and capture switch, with scan_en edges at random phases of the
+fast clock. A capture-mode timing report must show every path within each fast domain, the OCCs' own
+counters and synchronizers included, meeting the functional period.
+
+Latency
+-------
+
+The reassembly schedule allows 208 dsp_clk cycles from a block's first input beat to its last
+decision. The budget below holds when the source sends each block's 16 beats back to back. The
+estimates come from the plan and the admission model, and the workload run will replace them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 18 26
+
+   * - Step
+     - Budget (cycles)
+     - Estimate (cycles)
+   * - First beat to the first read
+     - 45
+     - 29.5 idle, 45 at full rate
+   * - Read start to the FFT's first input
+     - 3
+     - 3
+   * - FFT, first input to first output
+     - 46
+     - 43 (31 in delay-commutators)
+   * - Filter
+     - 4
+     - 3
+   * - IFFT, first input to the first kept pair, reorder included
+     - 66
+     - 60
+   * - First to last kept pair
+     - 28
+     - 28
+   * - Last kept pair to dec_last
+     - 12
+     - 10
+   * - Total (208 allowed)
+     - 204
+     - 177 to 192
+
+The budget leaves 4 cycles of margin.
+
+Timing
+------
+
+Every unit is pipelined for 941 ps at SS with 5% OCV, 28.3 ps of setup uncertainty, the scan flop's
+18 ps and placement, which leaves about 700 ps of logic a stage. A stage holds at most one
+multiplier (up to 16 x 12) or one 16-bit add and a mux. SRAM outputs are registered before use.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 1.6:1 rectangle less its northeast corner, 35% of the width by 40% of the height,
+where the coefficient manager shared by four slices sits. The starting utilization is 54%, counted
+as cells and macros over the L-shaped core. The plan's 6,000 um2 of cells (an estimate for about
+50,000 cells) and the macros' 1,100 um2 (six register files at 102.1 um2, two SRAMs at 68.1 um2 and
+the snapshot SRAM at 351.1 um2) make 7,100 um2, so the core is 13,150 um2. The L is 0.86 of its
+bounding box, which is then 15,290 um2, or 156.4 x 97.8 um at 1.6:1. The notch is 54.7 x 39.1 um.
+The first synthesis fixes the cell area, and the outline is locked at RTL freeze. The die is drawn
+as the L if the flow carries it through. Otherwise the rectangle gets hard placement and routing
+blockages over the notch, and the LEF abstract shows the notch free.
+
+Regions
+~~~~~~~
+
+The regions are sized from the unit estimates so that each starts near 54%, and the first
+placement's density map confirms it. The output reorder (about 1,500 of the IFFT's 12,500 cells) is
+counted in the east region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 42 13 13
+
+   * - Region
+     - Extent (um)
+     - Contents
+     - Core share
+     - Start density
+   * - West
+     - x 0 to 46, full height
+     - Input SRAMs, in_clk logic and the in OCC by the in_* pins, the FFT flowing east and its delay
+       SRAM
+     - 34%
+     - 54%
+   * - Middle
+     - x 46 to 102, full height
+     - North: the filter with both coefficient SRAMs, the AXI slave and register file at the notch's
+       inner corner. South: the IFFT flowing east with its delay SRAM, and the dsp OCC.
+     - 41%
+     - 55%
+   * - East
+     - x 102 to 156, y 0 to 59
+     - IFFT output reorder, FFE, feedback equalizer, output registers by the dec_* pins, snapshot
+       SRAM
+     - 24%
+     - 52%
+
+The path bends once, at the notch's inner corner, from the filter down into the IFFT.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Ports
+   * - West, mid-height between pair A and pair B
+     - in_clk, in_rst_n, in_valid, in_ready, in_data, in_last (M4 and M6)
+   * - East, below the notch
+     - dec_valid, dec_symbol, dec_reliability, dec_last (M4 and M6)
+   * - Notch inner edges, within about 20 um of the inner corner
+     - cfg_clk, cfg_rst_n and the AXI ports
+   * - South
+     - dsp_clk and dsp_rst_n near the x of the dsp sinks' centroid, then the scan_* ports (M5 and
+       M7)
+
+Macros
+~~~~~~
+
+Macros are placed by query on the core's edges. Their pins are on M4 along one side, and the macros
+are never rotated. The four input SRAMs stand on the west edge, mirrored so that their pins face
+east into the core, pair A north of the in_* pins and pair B south of them. The FFT's delay SRAM
+stands on the south edge beside the input stack, with its pins facing the FFT. The two coefficient
+SRAMs sit flush against the notch's west inner edge at its north end, pins facing west into the
+filter. The IFFT's delay SRAM stands on the south edge of the middle region near the IFFT's last
+stage. The snapshot SRAM (8.4 x 42 um) stands on the south edge at the west end of the east region,
+mirrored so that its pins face the equalizer.
+
+Each macro has a 1 um halo. A register file's 58 signal inputs each need about five hold buffers,
+about 21 um2 in all. A 3 um strip in front of every pin edge is therefore a partial placement
+blockage at 50%, which leaves about 25 um2 there for repair.
+
+Power grid
+~~~~~~~~~~
+
+Signals use M1 to M7. The grid has M1 and M2 rails, straps on M5 to M7 over the logic that also
+cross the macros' M4 supply pins, and M8 and M9 meshes whose M9 straps are the block's power pins.
+
+The specification's limit is a static drop of 3% per rail. The sign-off drop analysis runs at the
+typical corner, 0.70 V, so the limit is 21 mV on each of VDD and VSS (18.9 mV at the SS supply). The
+macros draw 8 x 1.5 + 2.5 = 14.5 mW, and the logic's share comes from the workload run and is not
+measured yet. We plan the 21 mV as 12 mV in the rails and their vias up to M5, 5 mV in the M5 to M7
+straps, 2 mV in the M8 and M9 mesh and 2 mV of margin. The figure counts from the M9 pins, so the
+chip's drop to those pins adds to it.
+
+Clock tree
+~~~~~~~~~~
+
+The insertion delay must stay within 350 ps at SS from the port through the OCC, to match the
+neighbour slices, and skew within 80 ps in each domain. A path through the OCC's gate and mux, a
+root buffer, two trunk levels, two gating levels and a leaf buffer comes to about 454 ps with RVT
+clock cells and about 357 ps with LVT. The clock buffers, clock gates and OCC cells are therefore
+SLVT (a few hundred cells, set through the tree's buffer list), and there is one gating level. The
+gated nets are listed for the tree builder so that their branches are built and balanced, the trunk
+runs on M5 and M6 with a wide rule, and the SRAM clock pins hang on the register tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Budget (ps)
+   * - OCC gate and mux
+     - 70
+   * - Trunk (root buffer and two levels)
+     - 110
+   * - Distribution, the gating level and the leaf
+     - 120
+   * - Margin
+     - 50
+   * - Total, the specification's limit
+     - 350
+
+The dsp_clk pin and its OCC sit on the south edge near the x of the dsp sinks' centroid, with a
+trunk to the centre. The in_clk tree is small and starts at the in OCC by the west pins. The cfg_clk
+tree is balanced to the dsp_clk tree's insertion, so that the 2:1 paths between the AXI slave and
+the register file see little skew. A trial tree at the first placement measures these figures. SLVT
+is capped at 32% of cells.
+
+Sizing
+------
+
+FFT_POINTS stays at 64. Area moves most with N, and the plan accepts 32 to 128.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 24 18 18
+
+   * - N
+     - New samples a cycle, 2(N - 16)/N
+     - 32 slices give
+     - Coefficient words
+     - Latency (estimate)
+   * - 32
+     - 1.0
+     - 17.0 GBd
+     - 16
+     - shorter
+   * - 64
+     - 1.5
+     - 25.5 GBd
+     - 32
+     - 177 to 192
+   * - 128
+     - 1.75
+     - 29.75 GBd
+     - 64
+     - about 290
+
+N = 32 misses the 1.5 samples a cycle that 25.5 GBd needs. N = 128 misses the 208-cycle latency and
+needs banks of 64 words. The first synthesis counts the cells at N = 64. If the count is far from
+50,000, the planned size is corrected here, and nothing is padded or cut.
+
+Verification
+------------
+
+The self-checking testbench is written from this specification and the reference model by someone
+other than the RTL's author. Its runs are planned as follows, with a further run of short and
+overlong blocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it does
+   * - ``workload``
+     - Full-rate traffic at several in_clk to dsp_clk phase offsets. It checks every decision and
+       gives bench_samples_per_cycle (at least 1.5) and bench_block_latency_cycles (at most 208),
+       and its activity gives the power.
+   * - ``stalls``
+     - A bursting source with pauses between blocks. It checks every block's latency.
+   * - ``reset_dsp``, ``reset_in``, ``reset_cfg``
+     - Each reset alone in mid-traffic at a random phase. No handshake may complete while the logic
+       behind it is in reset, and an access in the first cycle after the reset ends must be handled
+       as the interface specification says.
+   * - ``bank_swap``
+     - Swaps during traffic and while idle, and writes right after the swap's response. Every block
+       must use exactly one coefficient set.
+   * - ``axi``
+     - Every register kind, back-to-back accesses, both AW and W orders, reads and writes together,
+       and the error responses. Each access must act once.
+   * - ``snapshot``
+     - Arming, capture, reads while busy, and an arm while busy.
+
+Beyond the sign-off command the project checks these itself: scan shift through every chain, a
+four-state Icarus run with no unknown control output after reset, the OCC netlist simulation and
+capture-mode report above, utilization over the L core, skew and insertion per domain, the SLVT
+share, chain balance, and the floorplan and scan rules held in CI.
