@@ -1,0 +1,21 @@
+// 32x46 single-port SRAM (fakeram_32x46).
+
+module rxeq_sram_1p_32x46 (
+  input  logic        clock,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic [4:0]  address,
+  input  logic [45:0] write_data,
+  output logic [45:0] read_data
+);
+
+  fakeram_32x46 u_macro (
+    .clk    (clock),
+    .ce_in  (enable),
+    .we_in  (write_enable),
+    .addr_in(address),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule
