@@ -221,31 +221,61 @@ module rxeq_slice #(
   logic [9:0]  dfe_tap2;
   logic        block_done;
 
-  rxeq_equalizer u_equalizer (
-    .clock              (dsp_clock),
-    .reset              (dsp_reset),
-    .sample_valid       (sample_valid),
-    .sample_first       (sample_first),
-    .sample0            (sample0),
-    .sample1            (sample1),
-    .ffe_adapt          (ffe_adapt),
-    .ffe_step           (ffe_step),
-    .ffe_tap_write      (ffe_tap_write),
-    .ffe_tap_index      (ffe_tap_index),
-    .ffe_tap_write_data (ffe_tap_write_data),
-    .ffe_taps           (ffe_taps),
-    .dfe_adapt          (dfe_adapt),
-    .dfe_step           (dfe_step),
-    .dfe_tap_write      (dfe_tap_write),
-    .dfe_tap_index      (dfe_tap_index),
-    .dfe_tap_write_data (dfe_tap_write_data),
-    .dfe_tap1           (dfe_tap1),
-    .dfe_tap2           (dfe_tap2),
-    .dec_valid          (dec_valid),
-    .dec_symbol         (dec_symbol),
-    .dec_reliability    (dec_reliability),
-    .dec_last           (dec_last),
-    .block_done         (block_done)
+  logic        history_request;
+  logic        history_valid;
+  logic [8:0]  history_error;
+  logic        equalized_valid;
+  logic        equalized_first;
+  logic        equalized_warmup;
+  logic        equalized_last;
+  logic [9:0]  equalized;
+
+  rxeq_ffe u_ffe (
+    .clock           (dsp_clock),
+    .reset           (dsp_reset),
+    .sample_valid    (sample_valid),
+    .sample_first    (sample_first),
+    .sample0         (sample0),
+    .sample1         (sample1),
+    .ffe_adapt       (ffe_adapt),
+    .ffe_step        (ffe_step),
+    .tap_write       (ffe_tap_write),
+    .tap_index       (ffe_tap_index),
+    .tap_write_data  (ffe_tap_write_data),
+    .ffe_taps        (ffe_taps),
+    .history_request (history_request),
+    .history_valid   (history_valid),
+    .history_error   (history_error),
+    .equalized_valid (equalized_valid),
+    .equalized_first (equalized_first),
+    .equalized_warmup (equalized_warmup),
+    .equalized_last  (equalized_last),
+    .equalized       (equalized)
+  );
+
+  rxeq_dfe u_dfe (
+    .clock           (dsp_clock),
+    .reset           (dsp_reset),
+    .equalized_valid (equalized_valid),
+    .equalized_first (equalized_first),
+    .equalized_warmup (equalized_warmup),
+    .equalized_last  (equalized_last),
+    .equalized       (equalized),
+    .history_request (history_request),
+    .history_valid   (history_valid),
+    .history_error   (history_error),
+    .dfe_adapt       (dfe_adapt),
+    .dfe_step        (dfe_step),
+    .tap_write       (dfe_tap_write),
+    .tap_index       (dfe_tap_index),
+    .tap_write_data  (dfe_tap_write_data),
+    .dfe_tap1        (dfe_tap1),
+    .dfe_tap2        (dfe_tap2),
+    .dec_valid       (dec_valid),
+    .dec_symbol      (dec_symbol),
+    .dec_reliability (dec_reliability),
+    .dec_last        (dec_last),
+    .block_done      (block_done)
   );
 
   // Snapshot
