@@ -83,6 +83,8 @@
       "tb/models/fakeregfile_32x46.v",
       "tb/models/fakeram_32x46.v",
       "tb/models/fakeram7_256x32.v",
+      "tb/rxeq_model_pkg.sv",
+      "tb/rxeq_axi_master.sv",
       "tb/rxeq_slice_tb.sv"
     ],
     "inc": [],
@@ -92,7 +94,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=workload +phase_ps=31 +seed=2",
+      "+test=workload +phase_ps=63 +seed=3",
+      "+test=workload +burst=1 +phase_ps=47 +seed=4",
+      "+test=workload +drift_ppm=-60 +seed=12",
+      "+test=reset_dsp +seed=5",
+      "+test=reset_in +seed=6",
+      "+test=reset_cfg +seed=7",
+      "+test=bank_swap +seed=8",
+      "+test=axi +seed=9",
+      "+test=snapshot +seed=10",
+      "+test=stalls +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
