@@ -2,7 +2,7 @@
 // cycle, and runs the butterfly columns in reverse with delay-commutators of 1, 2, 4, 8 and 16 cycles,
 // halving at every butterfly, so that the last column delivers y[t] and y[t+32] in cycle t.
 // From the column before the 16-cycle commutator on only the real parts are kept. The reorder then
-// drops the overlap and sends the kept samples in time order; the first pair leaves 63 cycles after
+// drops the overlap and sends the kept samples in time order; the first pair leaves 65 cycles after
 // the block's first input.
 
 module rxeq_ifft (
@@ -20,7 +20,7 @@ module rxeq_ifft (
 
   // Block start through the pipeline
   logic        block_start;
-  logic [43:1] start_delay;
+  logic [45:1] start_delay;
 
   assign block_start = in_valid & in_first;
 
@@ -28,7 +28,7 @@ module rxeq_ifft (
     if (reset) begin
       start_delay <= '0;
     end else begin
-      start_delay <= {start_delay[42:1], block_start};
+      start_delay <= {start_delay[44:1], block_start};
     end
   end
 
@@ -63,12 +63,12 @@ module rxeq_ifft (
       input_odd <= ~column1_phase;
       commutator1_phase <= column1_phase;
       twiddle1_phase <= start_delay[2] ? '0 : twiddle1_phase + 3'd1;
-      commutator2_phase <= start_delay[5] ? '0 : commutator2_phase + 2'd1;
-      column3_phase <= start_delay[7] ? '0 : column3_phase + 3'd1;
+      commutator2_phase <= start_delay[6] ? '0 : commutator2_phase + 2'd1;
+      column3_phase <= start_delay[8] ? '0 : column3_phase + 3'd1;
       commutator4_phase <= column3_phase[2];
-      twiddle2_phase <= start_delay[13] ? '0 : twiddle2_phase + 5'd1;
-      commutator8_phase <= start_delay[16] ? '0 : commutator8_phase + 4'd1;
-      column5_phase <= start_delay[24] ? '0 : column5_phase + 5'd1;
+      twiddle2_phase <= start_delay[14] ? '0 : twiddle2_phase + 5'd1;
+      commutator8_phase <= start_delay[18] ? '0 : commutator8_phase + 4'd1;
+      column5_phase <= start_delay[26] ? '0 : column5_phase + 5'd1;
       commutator16_phase <= column5_phase[4];
     end
   end
@@ -352,7 +352,7 @@ module rxeq_ifft (
   ) u_reorder (
     .clock       (clock),
     .reset       (reset),
-    .in_first    (start_delay[43]),
+    .in_first    (start_delay[45]),
     .in_upper    (column6_upper),
     .in_lower    (column6_lower),
     .out_valid   (out_valid),

@@ -4,7 +4,7 @@
 
 module ifft_tb;
 
-  localparam int LATENCY = 63;
+  localparam int LATENCY = 65;
   localparam int KEPT_PAIRS = 29;
   localparam int DEPTH = 40000;
 
