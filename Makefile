@@ -1,0 +1,30 @@
+# rxeq_slice: cases, bench, flow and sign-off
+
+SIGNOFF ?= signoff
+PYTHON ?= python3
+CONFIG := signoff/rxeq_slice.toml
+JOBS ?= 8
+
+.PHONY: all cases check test early signoff clean
+
+all: cases place
+
+cases:
+	$(PYTHON) model/make_cases.py --out tests/cases
+
+# What CI runs on every landing
+check: test place early check-floorplan
+
+test:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/test -j $(JOBS)
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(JOBS)
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+
+clean:
+	rm -rf build/*
+
+include flow/flow.mk

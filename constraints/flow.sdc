@@ -1,0 +1,25 @@
+# Flow constraints of rxeq_slice: scan_mode and scan_en left free
+# Both the functional and the scan clocks then reach every register, so repair
+# sees functional and shift paths together. The sign-off modes hold them instead.
+set ::timing_mode flow
+source constraints/clocks.sdc
+source /opt/signoff/sdc.tcl
+source constraints/input_stream.sdc
+source constraints/decisions.sdc
+source constraints/axi.sdc
+source constraints/test.sdc
+source constraints/crossings.sdc
+
+# Behind the OCC and cfg clock muxes scan_clk and the functional clocks never
+# run together, and capture-mode crossings are left to the sign-off SDC.
+set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {dsp_clk in_clk cfg_clk}]
+
+# scan_mode and scan_en change only with scan_clk held low for a period, and
+# are static while the fast clocks capture.
+set test_controls [get_ports {scan_mode scan_en}]
+set_max_delay -ignore_clock_latency 940 -from $test_controls
+set_false_path -hold -from $test_controls
+
+# Through the reset bypass scan_mode reaches the ready outputs, which no
+# tester observes while it moves, so that path is not timed.
+set_false_path -from $test_controls -to [all_outputs]
