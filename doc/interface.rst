@@ -428,8 +428,10 @@ at the next edge.
      - Not affected.
    * - dec_*
      - Continue for the block being read.
-     - 0 from the edge at which the dsp domain enters reset, possibly within a block and without
-       dec_last. They resume with the first block taken after the reset.
+     - 0 from the first edge after the dsp domain enters reset (the third rising edge after the pin
+       falls), possibly within a block and without dec_last. They are registers with a synchronous
+       reset, so the decision that leaves at the edge of entry was complete before the reset. They
+       resume with the first block taken after the reset.
      - Not affected.
    * - AXI
      - Not affected.

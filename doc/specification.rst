@@ -654,7 +654,9 @@ Latency
 
 The reassembly schedule allows 208 dsp_clk cycles from a block's first input beat to its last
 decision. The budget below holds when the source sends each block's 16 beats back to back. The
-estimates come from the plan and the admission model, and the workload run will replace them.
+achieved column gives the units' fixed latencies as their unit benches measure them, and the
+admission delay from the input buffer's unit bench (worst of 300 blocks at three clock phases,
+with a synchronizer model that adds a random cycle).
 
 .. list-table::
    :header-rows: 1
@@ -662,10 +664,10 @@ estimates come from the plan and the admission model, and the workload run will 
 
    * - Step
      - Budget (cycles)
-     - Estimate (cycles)
+     - Achieved (cycles)
    * - First beat to the first read
      - 45
-     - 29.5 idle, 45 at full rate
+     - 29.5 idle, at most 44.97
    * - Read start to the FFT's first input
      - 3
      - 3
@@ -674,10 +676,10 @@ estimates come from the plan and the admission model, and the workload run will 
      - 43 (31 in delay-commutators)
    * - Filter
      - 4
-     - 3
+     - 4
    * - IFFT, first input to the first kept pair, reorder included
      - 66
-     - 60
+     - 65
    * - First to last kept pair
      - 28
      - 28
@@ -686,16 +688,20 @@ estimates come from the plan and the admission model, and the workload run will 
      - 10
    * - Total (208 allowed)
      - 204
-     - 177 to 192
+     - at most 198
 
-The budget leaves 4 cycles of margin.
+The budget leaves 4 cycles of margin. The testbench's workload runs measure the whole path on
+every block: the worst block took 186 cycles (figure block_latency_cycles, run
+``test=workload`` of ``signoff --only bench``).
 
 Timing
 ------
 
 Every unit is pipelined for 941 ps at SS with 5% OCV, 28.3 ps of setup uncertainty, the scan flop's
 18 ps and placement, which leaves about 700 ps of logic a stage. A stage holds at most one
-multiplier (up to 16 x 12) or one 16-bit add and a mux. SRAM outputs are registered before use.
+multiplier or one 16-bit add and a mux, and the wider products (the filter's 16 x 11 and the
+IFFT's 18 x 12) are split over a Booth and carry-save stage and an adder stage. SRAM outputs are
+registered before use.
 
 Floorplan
 ---------

@@ -9,3 +9,6 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 puts "Detailed placement: $released SRAM pin zones released"
+
+# Buffers that timing repair added since the grid was built join the supplies
+global_connect

@@ -7,7 +7,6 @@ set utilization_max 0.65
 set west_third_end 0.32
 set pin_zone_density_max 0.30
 set chain_count 24
-set chain_spread_max 0.10
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set supply_pin_layer M9
 
@@ -353,55 +352,7 @@ result [expr {![llength $wrong_flops]}] scan_flops \
   "[llength $scan_flops] scan flops with SE on scan_en, $plain_flops plain flops in SCAN_EXCLUDE, [llength $wrong_flops] otherwise[expr {[llength $wrong_flops] ? ": [lrange $wrong_flops 0 4]" : ""}]"
 result [expr {![llength $gates_off]}] scan_clock_gates "$gates inferred clock gates, [llength $gates_off] with SE off scan_en"
 
-proc driven_by_port_to_output {net port} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $port} {
-        return 1
-      }
-    }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match INV* $master])} {
-        foreach out [[$iterm getInst] getITerms] {
-          if {[$out isOutputSignal]} {
-            set next [$out getNet]
-          }
-        }
-      }
-    }
-    set net $next
-  }
-  return 0
-}
-
-# Scan chains, once stitched: from each scan_in through SI pins to a scan_out
-proc next_si {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && $pin eq "SI"} {
-        return $inst
-      }
-      if {[string match DLL* $master] || [string match BUF* $master] || [string match INV* $master]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal]} {
-            set next [$out getNet]
-          }
-        }
-      }
-    }
-    set net $next
-  }
-  return "NULL"
-}
+# Scan chains, once stitched
 set stitched 0
 foreach inst $scan_flops {
   if {[[$inst findITerm SI] getNet] ne "NULL"} {
@@ -411,29 +362,65 @@ foreach inst $scan_flops {
 if {!$stitched} {
   puts "NOTE scan_chains: not judged, no SI pin is connected yet (chains are stitched after placement)"
 } else {
-  set lengths {}
-  set ends_ok 1
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set bterm [$block findBTerm "scan_in\[$chain\]"]
-    set length 0
-    set flop [next_si [$bterm getNet]]
-    set last "NULL"
-    while {$flop ne "NULL" && $length <= [llength $scan_flops]} {
-      incr length
-      set last $flop
-      set flop [next_si [[$flop findITerm QN] getNet]]
-    }
-    if {$last eq "NULL" || ![driven_by_port_to_output [[$last findITerm QN] getNet] "scan_out\[$chain\]"]} {
-      set ends_ok 0
-    }
-    lappend lengths $length
+  source flow/scan_lib.tcl
+  set chain_failures [scan::check_chains $block]
+  foreach failure $chain_failures {
+    result 0 scan_chains $failure
   }
-  set longest [tcl::mathfunc::max {*}$lengths]
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  set total [tcl::mathop::+ {*}$lengths]
-  result [expr {$total == [llength $scan_flops] && $ends_ok}] scan_chains "$total of [llength $scan_flops] scan flops on $chain_count chains, each from its scan_in to its scan_out"
-  result [expr {$longest > 0 && ($longest - $shortest) <= $chain_spread_max * $longest}] chain_balance "lengths $shortest to $longest"
+  if {![llength $chain_failures]} {
+    result 1 scan_chains "$stitched of [llength $scan_flops] scan flops on $chain_count balanced chains with lock-up latches at domain changes"
+  }
 }
+
+# Supplies: every power and ground pin on a supply net of its kind
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ne "POWER" && $kind ne "GROUND"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result [expr {![llength $unconnected]}] supplies "[llength $unconnected] supply pins off their supply net[expr {[llength $unconnected] ? ": [lrange $unconnected 0 4]" : ""}]"
+
+# Macros: inside the core, on the manufacturing grid, apart from each other
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set illegal {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lassign [$inst getLocation] x y
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend illegal "[$inst getName] outside the core"
+  }
+  if {$x % $grid || $y % $grid} {
+    lappend illegal "[$inst getName] off the manufacturing grid"
+  }
+  if {![$inst isFixed]} {
+    lappend illegal "[$inst getName] is [$inst getPlacementStatus], not fixed"
+  }
+  foreach other $macros {
+    if {$other eq $inst || [$other getName] < [$inst getName]} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      lappend illegal "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+result [expr {![llength $illegal]}] macro_legal "[llength $macros] macros, [llength $illegal] illegal[expr {[llength $illegal] ? ": [lrange $illegal 0 4]" : ""}]"
 
 if {$failures} {
   puts "CHECK FLOORPLAN FAIL ($failures failed)"
