@@ -5,7 +5,7 @@ PYTHON ?= python3
 CONFIG := signoff/rxeq_slice.toml
 JOBS ?= 8
 
-.PHONY: all cases check test early signoff clean
+.PHONY: all cases check test early signoff unit checks clean
 
 all: cases place
 
@@ -23,6 +23,16 @@ early: place
 
 signoff:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+
+unit:
+	bash tests/unit/fft/run.sh
+	$(PYTHON) tests/unit/eq/eq_bench.py
+	bash tests/unit/io/run.sh
+	bash tests/unit/cfg/run.sh
+
+checks:
+	bash scripts/occ_sim.sh
+	bash scripts/xcheck_sim.sh
 
 clean:
 	rm -rf build/*

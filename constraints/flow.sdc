@@ -17,8 +17,13 @@ set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_c
 # scan_mode and scan_en change only with scan_clk held low for a period, and
 # are static while the fast clocks capture.
 set test_controls [get_ports {scan_mode scan_en}]
-set_max_delay -ignore_clock_latency 940 -from $test_controls
+set_max_delay -ignore_clock_latency 940 -from [get_ports scan_mode]
 set_false_path -hold -from $test_controls
+
+# scan_en reaches about 7,800 scan enables. After it falls, the OCCs give their
+# first capture pulse two dsp_clk periods later (their synchronizer), so it has
+# two periods to settle; bounding it by one made repair chase a tree of buffers.
+set_max_delay -ignore_clock_latency 1880 -from [get_ports scan_en]
 
 # Through the reset bypass scan_mode reaches the ready outputs, which no
 # tester observes while it moves, so that path is not timed.

@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with
+5% OCV and the specification's uncertainty, in func mode unless a record says otherwise. Area is
+the cell area with macros. Overflow and DRC counts stay empty until a run reaches global and
+detailed routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 10 10 10 8 16
+
+   * - Run (record)
+     - Stage reached
+     - dsp_clk WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `first_synthesis <first_synthesis.rst>`_
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10,302
+   * - `first_placement <first_placement.rst>`_
+     - placement
+     - -121.4
+     - -12,275
+     - +26.3
+     - 
+     - 
+     - 10,302 (synthesis)
+   * - `placement_ifft_pipelined <placement_ifft_pipelined.rst>`_
+     - placement
+     - +2.7
+     - 0
+     - +26.2
+     - 
+     - 
+     - 10,099 (9,000 cells + 1,100 macros)
+   * - `trial_clock_tree <trial_clock_tree.rst>`_
+     - clock tree
+     - -3.3
+     - -3.3
+     - +28.1
+     - 
+     - 
+     - +1.8% hold buffers
+   * - `bench <bench.rst>`_
+     - RTL bench, mutants, coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
