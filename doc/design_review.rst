@@ -3,9 +3,10 @@ Design review
 
 The plan's review worked concrete cases through the plan and recomputed its budgets, and found R1
 to R16. A second review of the plan found S1 to S4. Each row gives the failing case, its severity,
-the fix now in the specification or the reason for none, and what covers it. Bench runs are named
-as in the specification and sign-off checks by the names the sign-off command uses. Nothing that is
-marked planned has run yet.
+the fix now in the specification or the reason for none, and what covers it with its result. Bench
+runs are named as in the specification, sign-off checks by the names the sign-off command uses, and
+other runs by their records. The early sign-off checks ran with ``signoff run --early`` on the
+placed database of run placement_ifft_pipelined. A finding whose check has not run says so.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +16,7 @@ marked planned has run yet.
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by
+     - Covered by, result
    * - R1
      - With one block slot per SRAM pair, refilling a pair takes 32 read cycles, both synchronizers,
        the registered in_ready and 16 beats, about 65 dsp_clk cycles against the 64 that two blocks
@@ -23,13 +24,15 @@ marked planned has run yet.
      - Serious
      - Four slots (both halves of each SRAM) with Gray-coded counts, and an admission rule that
        raises in_ready for a first beat only when the block's read will start within 45 cycles.
-     - ``workload`` at several phase offsets, ``stalls`` with a bursting source (planned)
+     - ``workload`` and its runs at phase offsets, with a bursting source and with drift: pass,
+       1.5 samples a cycle and 185 cycles worst (run bench)
    * - R2
      - At FFT_POINTS = 128 the latency is about 290 cycles against 208 and the banks need 64 words.
        At 32 the slice gives 1.0 samples a cycle against 1.5.
      - Serious
      - N stays at 64. A cell count far from 50,000 corrects the planned size in the documents.
-     - First synthesis count in the run records, ``workload`` figures (planned)
+     - Run first_synthesis: 73,773 cells, so N stays 64 and the planned size is corrected.
+       ``workload`` figures as in R1.
    * - R3
      - A swap takes effect 0 to 31 cycles after its request, so writes right after the swap's
        response can land in the bank that becomes active. A 22-bit write into an unmasked 46-bit
@@ -37,43 +40,47 @@ marked planned has run yet.
      - Serious
      - The BANK_SWAP response waits for the swap, which is immediate when the filter is idle.
        STATUS shows the active bank. Coefficient writes are read-modify-writes (S2).
-     - ``bank_swap`` (planned)
+     - ``bank_swap``: pass
    * - R4
      - The mirrored IFFT delivers y[n] with y[n + 32], and the reorder to time order (about 17
        cycles) was missing from the latency table.
      - Minor
      - The reorder is in the plan (about 620 flops), and the budget is 204 of 208 cycles.
-     - ``workload`` latency figure (planned)
+     - ``workload`` latency: pass, 185 cycles worst (186 after the IFFT gained two cycles)
    * - R5
      - Periods written as 941.18 and 1,882.35 ps miss 2:1 by 0.01 ps, and the timer finds a 0.01 ps
        window on every path between cfg_clk and dsp_clk.
      - Serious
      - Both SDC periods come from one variable.
-     - Sign-off ``slack`` in func on the AXI slave to register file paths (planned)
+     - Early ``sdc``, ``constrained`` and ``exceptions``: pass in every mode. Sign-off ``slack``:
+       not run yet. The flow's placed report gives +289 ps on the cfg_clk to dsp_clk paths (run
+       placement_ifft_pipelined).
    * - R6
      - 3% of 941.18 ps is 28.24 ps and of 1,882.35 ps 56.47 ps, under the locked 28.3 and 56.5 ps.
      - Serious
      - The SDCs write the locked figures 28.3, 48, 56.5 and 300 ps.
-     - Sign-off ``sdc`` in every mode (planned)
+     - Early ``sdc`` in every mode: pass
    * - R7
      - in_rst_n falling just after an in_clk edge leaves the registered in_ready high for the next
        edge, which takes a beat that the buffer in reset drops. The AXI readies fail the same way.
      - Serious
      - Each ready output is gated by its domain's synchronized reset.
-     - ``reset_in``, ``reset_dsp``, ``reset_cfg`` (planned)
+     - ``reset_in`` and ``reset_cfg``: pass. ``reset_dsp`` failed on an error in the interface
+       specification about the decision outputs' reset edge, since fixed there. No run after the
+       fix is recorded.
    * - R8
      - A request held for one cfg_clk cycle is seen at two dsp_clk edges, so a clearing write or a
        coefficient write acts twice.
      - Minor
      - Requests and responses pass as toggles.
-     - ``axi`` (planned)
+     - ``axi``: pass
    * - R9
      - In capture the AXI slave runs on scan_clk and the register file on dsp_clk. Clock groups
        remove the bound that sign-off requires, and the crossings appear unsynchronized.
      - Serious
      - ``set_max_delay -ignore_clock_latency`` 0.94 ns with ``set_false_path -hold``, the tester
        rule as the reason, and crossing entries for capture only.
-     - Sign-off ``constrained``, ``exceptions`` and ``crossings`` in capture (planned)
+     - Early ``constrained`` and ``exceptions`` in capture: pass. ``crossings``: not run yet.
    * - R10
      - scan_in and scan_out timed on scan_clk in func leave a 118 ps window against dsp_clk through
        the unconditional SI arc, about -2.9 ns of slack. scan_pulses_* into the OCC counters fail
@@ -81,41 +88,42 @@ marked planned has run yet.
      - Serious
      - In func and capture the scan ports are timed against their chain head's or tail's clock, with
        heads and tails by the test pins. scan_pulses_* are static inputs with a bound.
-     - Sign-off ``slack`` and ``sdc`` on the test ports in all three modes (planned)
+     - Early ``sdc`` in all three modes: pass. ``slack``: not run yet.
    * - R11
      - scan_mode rising 200 ps into a high phase of dsp_clk flips the mux with the gate open and
        leaves a 200 ps runt on every dsp flop.
      - Serious
      - scan_en and scan_mode pass the OCC's synchronizer, the gate closes on a registered enable
        before the mux can move, and the tester changes scan_mode only while scan_en is low.
-     - OCC zero-delay netlist simulation (planned)
+     - OCC zero-delay netlist simulation: pass, 300 seeded sessions
    * - R12
      - Yosys ties an inferred clock gate's SE low, so in shift the registers behind it clock only
        when their enable happens to be 1, and their chains corrupt.
      - Minor
      - The scan step reconnects every SE to scan_en.
-     - Scan shift simulation through every chain (planned)
+     - Scan shift simulation through every chain of the stitched placed netlist: pass, 24 chains
+       of 305 to 306 flops
    * - R13
      - A flow SDC with scan_mode at 0 holds the OCC gates' enables at 1, the flow's timer passes no
        edge, and both fast domains go untimed and unrepaired.
      - Minor
      - The flow SDC leaves scan_mode and scan_en free. Only the sign-off SDCs hold them.
-     - CI flow through placement, which fails on an unconstrained endpoint (planned)
+     - CI runs the early ``constrained`` check on the flow's placed database: pass
    * - R14
      - Insertion through the OCC gate and mux, a root buffer, two trunk levels, two gating levels
        and a leaf comes to about 454 ps with RVT clock cells and 357 ps with LVT, against 350 ps.
      - Serious
      - SLVT clock cells, one gating level, gated nets listed for the tree builder, and a budget of
        70, 110, 120 and 50 ps.
-     - Insertion and skew script on a trial tree and every routed run, sign-off ``clocks``
-       (planned)
+     - Run trial_clock_tree: skew passes (69 ps on dsp_clk), but the dsp_clk insertion of 417 ps
+       misses 350 ps. Open. Sign-off ``clocks``: not run yet.
    * - R15
      - Two regions of the first map start at about 65% while the south-west holds only the input
        buffer at 16%.
      - Minor
-     - Regions sized from the unit estimates (west 34%, middle 41%, east 24% of the core), each
-       starting near 54%.
-     - Density map of the first placement in its run record (planned)
+     - Regions sized from the unit estimates, each starting near 54% on the planned outline.
+     - Run placement_ifft_pipelined on the larger outline: 40%, 48% and 40% of each region's
+       core, pass
    * - R16
      - The locked cells of 100,000 let the synthesized netlist hold 150,000 cells against the
        planned 50,000.
@@ -123,7 +131,8 @@ marked planned has run yet.
      - No change. The limit is a ceiling at twice the estimate, because synthesis settings alone
        move the count by half. The first synthesis corrects the planned size, and the outline joins
        the locked limits at RTL freeze and binds the area.
-     - First synthesis count, sign-off ``size``, the die area goal at freeze (planned)
+     - 73,773 cells (run first_synthesis), then 64,851 (run placement_ifft_pipelined), both under
+       the ceiling. Sign-off ``size`` and the die area goal at freeze: not run yet.
    * - S1
      - A dsp reset alone leaves the in side and the AXI slave unaware. The writer keeps filling
        slots that the cleared reader no longer counts, so afterwards the reader takes stale slots
@@ -134,7 +143,7 @@ marked planned has run yet.
        slot-count ends completes. While the dsp domain is in reset the AXI readies are low, open
        transfers end with SLVERR and both toggle ends are cleared. A cfg reset clears the register
        file's toggles.
-     - ``reset_dsp``, ``reset_in``, ``reset_cfg`` (planned)
+     - ``reset_in`` and ``reset_cfg``: pass. ``reset_dsp``: failed as in R7.
    * - S2
      - A staging register commits a coefficient word only when its second half is written.
        Software that changes COEF[5] alone never changes the bank, and a later write to another
@@ -142,7 +151,7 @@ marked planned has run yet.
      - Serious
      - Each coefficient write is a read-modify-write of the shadow word, and changes its own
        coefficient and no other.
-     - ``bank_swap`` with single-coefficient writes and read-back, ``axi`` (planned)
+     - ``bank_swap`` with single-coefficient writes and read-back, and ``axi``: pass
    * - S3
      - A reset asserted asynchronously reaches the ready gates anywhere in the cycle. in_rst_n
        falling 100 ps before an in_clk edge drops in_ready inside the source's setup window, so the
@@ -152,7 +161,8 @@ marked planned has run yet.
      - Both edges of each reset pass two plain flops. The domain reset is a register, so every
        ready changes only on a clock edge and falls at the edge at which its logic enters reset.
        scan_mode bypasses the synchronizer.
-     - ``reset_in``, ``reset_dsp``, ``reset_cfg``, sign-off ``crossings`` (planned)
+     - ``reset_in`` and ``reset_cfg`` with synchronized assertion: pass. ``reset_dsp``: failed as
+       in R7. Sign-off ``crossings``: not run yet.
    * - S4
      - Counting 16 beats with no rule for in_last, one short block from the source, or a source
        that resumes mid-block after an in reset, leaves every later block built from the tail of one
@@ -160,4 +170,5 @@ marked planned has run yet.
      - Serious
      - in_last ends a block. A short block is discarded, and a 16th beat without in_last discards
        the block and drops beats through the next in_last. Each discard counts in FRAME_ERRORS.
-     - ``reset_in`` with the source mid-block (planned). Short and overlong blocks: planned.
+     - ``reset_in`` with the source mid-block, and ``stalls`` with a short and a long block:
+       pass

@@ -3,8 +3,8 @@ Integration notes
 
 ``rxeq_slice`` is a hard block that the chip places 32 times per wavelength, each copy beside the
 coefficient manager that it shares with three other slices. These notes give what the chip team
-needs to place, clock, reset, test and power it. Figures marked as estimates come from the plan and
-will be replaced by those of the signed-off run.
+needs to place, clock, reset, test and power it. The block is not signed off yet. Each figure below
+names the run that made it, and the signed-off run will replace it.
 
 Hand-off views
 --------------
@@ -37,14 +37,18 @@ Clocks
 dsp_clk (1,062.5 MHz) and cfg_clk (531.25 MHz) come from the chip PLL, cfg_clk as its divide-by-two.
 Their rising edges must be aligned at the block's pins, because the AXI slave and the register file
 are timed as one synchronous 2:1 system from those pins. Skew between the two pins eats directly
-into the slack of those paths, and the signed-off run's report will give what is left. in_clk
+into the slack of those paths. On the placed design with ideal clocks they have +289 ps (run
+placement_ifft_pipelined), and the signed-off run's report will give what is left. in_clk
 (625 MHz) comes from the field-reconstruction block with the input stream and is asynchronous to
 both. scan_clk (100 MHz) comes from the tester. The PLL and in_clk must run in every mode and during
 reset.
 
 Each domain's insertion delay from its clock port, through the OCC where there is one, is at most
 350 ps at SS to match the neighbour slices, and its skew is at most 80 ps. The cfg_clk tree is
-balanced to the dsp_clk tree. The figures are estimates until the routed run measures them.
+balanced to the dsp_clk tree. A trial tree on the placed design (run trial_clock_tree) meets the
+skew in every domain (69 ps on dsp_clk) but not the insertion, which reaches 417 ps on dsp_clk and
+about 385 ps on the cfg_clk tree delayed to match it. The insertion limit is therefore open, and the
+routed run will give the final figures.
 
 The AXI ports are timed against cfg_clk, so the coefficient manager must launch and capture them on
 cfg_clk (or its phase) at the boundary, not on dsp_clk.
@@ -111,20 +115,25 @@ Test
 ----
 
 The scan ports (scan_clk, scan_en, scan_mode, scan_in[23:0], scan_out[23:0], scan_pulses_dsp[1:0],
-scan_pulses_in[1:0]) are on the south edge. The block has 24 scan chains, balanced within 10%, for
-the tester's channels. Both OCCs depend on the tester rules in the specification's test section.
-Any chip logic between the tester pins and the block must keep those rules at the block's pins, in
-particular the order of scan_mode, scan_en and scan_clk edges and the quiet scan_clk period around
-each scan_mode and scan_en edge. scan_mode and scan_en must be low in func. While scan_mode is high
-the block's functional outputs carry no meaning.
+scan_pulses_in[1:0]) are on the south edge. The block has 24 scan chains for the tester's channels,
+305 or 306 flops each on the stitched placed netlist. Both OCCs depend on the tester rules in the
+specification's test section. Any chip logic between the tester pins and the block must keep those
+rules at the block's pins, in particular the order of scan_mode, scan_en and scan_clk edges and the
+quiet scan_clk period around each scan_mode and scan_en edge. scan_mode and scan_en must be low in
+func. While scan_mode is high the block's functional outputs carry no meaning.
+
+The cfg domain's clock mux switches on the raw scan_mode while cfg_clk runs, so entering or leaving
+test mode can cut a cfg_clk pulse. The chip must therefore assert cfg_rst_n after leaving test mode,
+before the coefficient manager's first AXI transfer.
 
 Outline and pins
 ----------------
 
 The outline is a 1.6:1 rectangle less its northeast corner (35% of the width by 40% of the height),
-where the coefficient manager sits. At the planned 54% utilization the core's bounding box is 156.4
-x 97.8 um with a 54.7 x 39.1 um notch. This is an estimate until the outline is locked at RTL
-freeze.
+where the coefficient manager sits. Sized from the first synthesis for 54% utilization, the die is
+201.744 x 126.090 um with a 70.6 x 50.4 um notch, and the placed design fills 49.3% of its L-shaped
+core (runs first_synthesis and placement_ifft_pipelined). The outline is derived again at RTL freeze
+and locked then, so these figures may still change.
 
 .. list-table::
    :header-rows: 1

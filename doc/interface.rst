@@ -146,10 +146,11 @@ All inputs are sampled and all outputs change on the rising edge of the named cl
      - static
      - Capture pulses of each OCC, 0 to 2 (3 gives 2)
 
-The AXI interface has no AWPROT or ARPROT. Every output comes from a register, except that each
-ready output (in_ready, cfg_awready, cfg_wready, cfg_arready) is also ANDed with its domain's
-registered reset, so every output still changes only on a clock edge. In the RTL scan_out is tied
-low until the chains are stitched.
+The AXI interface has no AWPROT or ARPROT. Every output comes from a register, except that the
+ready outputs (in_ready, cfg_awready, cfg_wready, cfg_arready), cfg_bvalid and cfg_rvalid are also
+ANDed with their domain's registered reset, so in func every output still changes only on a clock
+edge. In scan_mode the reset synchronizers are bypassed, so these six outputs are
+combinational from the reset pins. In the RTL scan_out is tied low until the chains are stitched.
 
 Input stream
 ------------
@@ -464,6 +465,6 @@ each chain. In shift (scan_mode and scan_en high) all domains run on scan_clk, a
 scan_out forms 24 chains. The scan flops have only a QN output, so the data inverts at every flop
 and a chain's output polarity follows its length. In capture (scan_mode high, scan_en low) each OCC
 gives the number of at-speed pulses on its scan_pulses port, and the cfg domain takes one scan_clk
-pulse. While scan_mode is high each domain's reset follows its reset pin
-directly, and the values of in_ready, dec_* and the AXI outputs carry no meaning. The tester rules
-are in the specification's test section.
+pulse. While scan_mode is high each domain's reset follows its reset pin directly, and the values
+of in_ready, dec_* and the AXI outputs carry no meaning. The cfg domain must be reset after test
+mode. This and the other tester rules are in the specification's test section.

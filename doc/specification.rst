@@ -12,7 +12,7 @@ interval before the slicer. Receiver DSP in general is described in L. N. Binh, 
 Processing: Optical Transmission and Coherent Receiving Techniques", section 1.2.5.
 
 The block is signed off on ASAP7 at SS, 0.63 V, 100 C with 5% OCV, and for hold also at FF, in three
-modes (``func``, ``shift``, ``capture``). It is one flat level. At about 50,000 cells and nine small
+modes (``func``, ``shift``, ``capture``). It is one flat level. At about 65,000 cells and nine small
 SRAMs a flat run to GDS is short, and a partition would add abstracts, a flat-timing script and a
 split IR budget without making closure easier.
 
@@ -32,76 +32,94 @@ Data flow
 ---------
 
 Blocks flow west to east through the units below. Every unit after the input buffer runs on
-``dsp_clock`` (dsp_clk behind its OCC) with the synchronous reset ``dsp_reset``. Cell counts are
-estimates from the plan until the first synthesis replaces them.
+``dsp_clock`` (dsp_clk behind its OCC) with the synchronous reset ``dsp_reset``. The table gives
+the plan's cell estimate for each unit beside the count that synthesis gave for the re-pipelined
+RTL (run placement_ifft_pipelined). The sizing section compares the two.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 40 14 10
+   :widths: 15 19 36 14 8 8
 
    * - Unit
      - Module
      - Job
      - SRAM
-     - Cells (estimate)
+     - Cells, plan
+     - Cells, synthesized
    * - Input buffer
      - ``rxeq_in_buffer``
      - Four block slots written on in_clk and read on dsp_clk, the crossing, read order for the
        first butterfly
      - 4 x 1R1W 32x46
      - 2,000
+     - 918
    * - FFT
      - ``rxeq_fft``
      - 64-point radix-2^2 DIF, two parallel paths (MDC), bit-reversed output
      - 1 x 1R1W 32x46
      - 13,000
+     - 17,882
    * - Dispersion filter
      - ``rxeq_cd_filter``
      - Two complex products a cycle, active and shadow coefficient banks
      - 2 x 1P 32x46
      - 6,000
+     - 7,786
    * - IFFT
      - ``rxeq_ifft``
      - Mirrored DIT pipeline, in-phase part only at the last stage, overlap drop, reorder to time
        order
      - 1 x 1R1W 32x46
      - 12,500
+     - 20,659
    * - FFE
      - ``rxeq_ffe``
      - 7 taps at half-symbol spacing, delayed LMS
      -
      - 6,000
+     - 12,538
    * - Feedback equalizer
      - ``rxeq_dfe``
      - 2 taps, modulo wrap, PAM4 slicer, reliability, delayed LMS
      -
      - 2,000
+     - 3,333
    * - Snapshot
      - ``rxeq_snapshot``
      - Captures 1,024 equalizer input samples, four to a word
      - 1 x 1P 256x32
      - 800
+     - 307
    * - AXI slave
      - ``rxeq_axi_slave``
      - AXI4-Lite on cfg_clk, one outstanding transfer each way
      -
      - 1,500
+     - 325
    * - Register file
      - ``rxeq_regs``
      - Control, taps, counters and the SRAM windows, on dsp_clk
      -
      - 2,500
+     - 1,007
    * - OCCs
      - ``rxeq_occ`` (two)
      - At-speed pulses and the scan clock mux for dsp_clk and in_clk
      -
      - 200
+     - 2 x 24
+   * - Total, top level included
+     -
+     -
+     -
+     - about 50,000
+     - 64,851
 
-``rxeq_ffe`` and ``rxeq_dfe`` sit inside ``rxeq_equalizer``. SRAMs, clock gates, clock muxes and
-synchronizers are used only through the wrappers ``rxeq_sram_1r1w_32x46``, ``rxeq_sram_1p_32x46``,
-``rxeq_sram_1p_256x32``, ``rxeq_clock_gate``, ``rxeq_clock_mux``, ``rxeq_sync`` and
-``rxeq_reset_sync``. Every SRAM returns read data after the clock edge that samples the read and
-holds it until the next read.
+The top level instantiates ``rxeq_ffe`` and ``rxeq_dfe`` directly. SRAMs, clock gates, clock muxes
+and synchronizers are used only through the wrappers ``rxeq_sram_1r1w_32x46``,
+``rxeq_sram_1p_32x46``, ``rxeq_sram_1p_256x32``, ``rxeq_clock_gate``, ``rxeq_clock_mux``,
+``rxeq_sync`` and ``rxeq_reset_sync``. Every SRAM returns read data after the clock edge that
+samples the read and holds it until the next read.
 
 Sample formats
 ~~~~~~~~~~~~~~
@@ -286,8 +304,9 @@ IFFT
 ~~~~
 
 The IFFT takes position p holding Y[bitrev6(p)], as the filter delivers it, and gives y[n] in
-natural order. Every value stays 16-bit signed, since butterfly outputs are halved and twiddle
-outputs saturate::
+natural order. Butterfly outputs are halved, yet one corner still overflows 16 bits, because
+(32767 - (-32768) + 1) >> 1 = 32768. The RTL and the model therefore carry 17-bit signed values
+between stages. The twiddles take 17-bit inputs and saturate their outputs to 16 bits::
 
     for m in 2, 1, 0:
       G = 64 >> 2m
@@ -312,7 +331,7 @@ this against a direct convolution in its self-test.
 
 The IFFT's longest delay line, in ``u_ifft.u_delay_ram``, sits ahead of the last inverse BF2I, which
 pairs positions p and p + 32 that arrive 16 cycles apart. Only the real parts are still needed
-there, so a word holds two 16-bit real samples. The pipeline then delivers y[n] with y[n + 32], and
+there, so a word holds two 17-bit real samples. The pipeline then delivers y[n] with y[n + 32], and
 an output reorder of the 8-bit samples (about 620 flops, the second half double-buffered) puts them
 in time order, two a cycle.
 
@@ -408,7 +427,7 @@ Memories
    * - IFFT delay line
      - ``u_ifft.u_delay_ram``
      - fakeregfile_32x46
-     - Two 16-bit real samples
+     - Two 17-bit real samples
    * - Coefficient banks
      - ``u_cd_filter.u_coef_ram0``, ``u_coef_ram1``
      - fakeram_32x46
@@ -556,8 +575,10 @@ clock must run during reset. Every functional register has a synchronous reset o
 ASAP7 scan flop has an asynchronous clear. Datapath registers have none, and control and valid bits
 have one. In scan_mode the synchronizer is bypassed and the domain reset is the inverted pin.
 
-Each ready output (in_ready, cfg_awready, cfg_wready, cfg_arready) is its ready register ANDed with
-the inverted domain reset. Both are registers, so every output changes only on a clock edge. A
+Each ready output (in_ready, cfg_awready, cfg_wready, cfg_arready), and likewise cfg_bvalid and
+cfg_rvalid, is its register ANDed with the inverted domain reset. In func both are registers, so
+every output changes only on a clock edge. In scan_mode the domain reset is the inverted pin, so
+these six outputs are combinational from the reset pins through the synchronizers' bypass. A
 ready falls at the edge at which the logic behind it enters reset, a transfer at that edge is taken
 by logic that is not yet in reset, and no later transfer is taken until the reset ends.
 
@@ -615,8 +636,9 @@ rises the gate closes before scan_en can move the mux. After scan_en falls in te
 opens for exactly the count on the OCC's pulse port (0, 1 or 2, with 3 giving 2) and then stays
 closed until scan_en has risen and fallen again. The latch makes every pulse whole. The machine has
 no reset and reaches its proper state within four cycles of stable scan_mode and scan_en. The OCC
-flops are not scanned, because they make the test clocks. The cfg domain uses a plain clock mux to
-scan_clk, selected by scan_mode.
+flops are not scanned, because they make the test clocks. The cfg domain uses a plain clock mux
+(``u_cfg_clock_mux``) to scan_clk. It switches on the raw scan_mode while cfg_clk runs, so entering
+or leaving test mode can cut a cfg_clk pulse and leave the cfg domain in any state.
 
 The tester must keep these rules:
 
@@ -627,6 +649,7 @@ The tester must keep these rules:
 * scan_en stays low for at least 20 ns in each capture.
 * scan_pulses_dsp and scan_pulses_in are set before scan_en falls and held through the capture.
 * dsp_clk and in_clk run through every test mode.
+* The cfg domain is reset (cfg_rst_n) after leaving test mode, before the first AXI transfer.
 
 The OCC's first capture pulse comes at least two full cycles of its clock after scan_en falls at
 the pin (1.9 ns on dsp_clk), so scan_en must have settled at every scan flop by then. Its arrival is
@@ -634,10 +657,11 @@ read from the shift-mode report.
 
 Every flop other than the OCCs' and the reset synchronizers' is a scan flop (SDFH, QN output only,
 so chains invert). The OCC flops make the test clocks, and the reset synchronizers are bypassed in
-scan_mode, so neither needs to be controlled through a chain. The data synchronizers are scanned. The flops form 24 chains whose lengths differ by at most 10%. A chain may
-cross domains with a lock-up latch at each change, never ends on a synchronizer's first stage, and
-is stitched by placement with heads and tails by the south test pins. There is one level of clock
-gating below the OCCs. Yosys infers an ICGx1 for each register enable before flop mapping, with the
+scan_mode, so neither needs to be controlled through a chain. The data synchronizers are scanned.
+The flops form 24 chains whose lengths differ by at most 10%. A chain may cross domains with a
+lock-up latch at each change, never ends on a synchronizer's first stage, and is stitched by
+placement with heads and tails by the south test pins. There is one level of clock gating below the
+OCCs. Yosys infers an ICGx1 for each register enable before flop mapping, with the
 units' idle conditions folded into those enables. Yosys can only tie an inferred gate's SE low, so
 the scan step reconnects every SE to scan_en, and the shift simulation covers chains behind inferred
 gates.
@@ -691,7 +715,7 @@ with a synchronizer model that adds a random cycle).
      - at most 198
 
 The budget leaves 4 cycles of margin. The testbench's workload runs measure the whole path on
-every block: the worst block took 186 cycles (figure block_latency_cycles, run
+every block: the worst block took 186 cycles (figure bench_block_latency_cycles, run
 ``test=workload`` of ``signoff --only bench``).
 
 Timing
@@ -710,21 +734,29 @@ Outline
 ~~~~~~~
 
 The outline is a 1.6:1 rectangle less its northeast corner, 35% of the width by 40% of the height,
-where the coefficient manager shared by four slices sits. The starting utilization is 54%, counted
-as cells and macros over the L-shaped core. The plan's 6,000 um2 of cells (an estimate for about
-50,000 cells) and the macros' 1,100 um2 (six register files at 102.1 um2, two SRAMs at 68.1 um2 and
-the snapshot SRAM at 351.1 um2) make 7,100 um2, so the core is 13,150 um2. The L is 0.86 of its
-bounding box, which is then 15,290 um2, or 156.4 x 97.8 um at 1.6:1. The notch is 54.7 x 39.1 um.
-The first synthesis fixes the cell area, and the outline is locked at RTL freeze. The die is drawn
-as the L if the flow carries it through. Otherwise the rectangle gets hard placement and routing
-blockages over the notch, and the LEF abstract shows the notch free.
+where the coefficient manager shared by four slices sits. The flow draws the die as the L, and the
+die height alone sets it (``DIE_HEIGHT`` in ``flow/config.mk``, worked out by ``flow/outline.py``).
+The target utilization is 54%, counted as cells and macros over the L-shaped core, which is the die
+inset by 2.16 um on every edge.
+
+The plan sized the die from an estimate of 7,100 um2 (about 50,000 cells, and 1,100 um2 of macros
+made of six register files at 102.1 um2, two SRAMs at 68.1 um2 and the snapshot SRAM at 351.1 um2),
+which gave 156.4 x 97.8 um. The first synthesis replaced the estimate (run first_synthesis). Its
+cells with scan flops and the macros come to 10,974 um2, and with the tap cells they fill 54% of
+the L core at a die height of 126.09 um. The die is therefore 201.744 x 126.090 um (1.6:1), the
+notch is 70.6 x 50.4 um and the L core is 20,474 um2.
+
+The cell count fell after the outline was derived, so the placed design fills only 49.3% of the L
+core (run placement_ifft_pipelined). The outline is derived again from the count at RTL freeze and
+locked then.
 
 Regions
 ~~~~~~~
 
-The regions are sized from the unit estimates so that each starts near 54%, and the first
-placement's density map confirms it. The output reorder (about 1,500 of the IFFT's 12,500 cells) is
-counted in the east region.
+The regions were sized from the plan's unit estimates so that each would start near 54%. On the
+larger outline the placed cell area over each region's core is 40%, 48% and 40% (run
+placement_ifft_pipelined). The IFFT, at 20,659 cells against the planned 12,500, spills into the
+south of the west region.
 
 .. list-table::
    :header-rows: 1
@@ -734,25 +766,25 @@ counted in the east region.
      - Extent (um)
      - Contents
      - Core share
-     - Start density
+     - Placed density
    * - West
-     - x 0 to 46, full height
-     - Input SRAMs, in_clk logic and the in OCC by the in_* pins, the FFT flowing east and its delay
-       SRAM
-     - 34%
-     - 54%
+     - x 0 to 65, full height
+     - Input SRAMs, in_clk logic and the in OCC by the in_* pins, the FFT flowing east with its
+       delay SRAM on the north edge, part of the IFFT in the south
+     - 37%
+     - 40%
    * - Middle
-     - x 46 to 102, full height
+     - x 65 to 131, full height
      - North: the filter with both coefficient SRAMs, the AXI slave and register file at the notch's
        inner corner. South: the IFFT flowing east with its delay SRAM, and the dsp OCC.
-     - 41%
-     - 55%
+     - 38%
+     - 48%
    * - East
-     - x 102 to 156, y 0 to 59
+     - x 131 to 202, y 0 to 76
      - IFFT output reorder, FFE, feedback equalizer, output registers by the dec_* pins, snapshot
        SRAM
-     - 24%
-     - 52%
+     - 25%
+     - 40%
 
 The path bends once, at the notch's inner corner, from the filter down into the IFFT.
 
@@ -778,18 +810,44 @@ Pins
 Macros
 ~~~~~~
 
-Macros are placed by query on the core's edges. Their pins are on M4 along one side, and the macros
-are never rotated. The four input SRAMs stand on the west edge, mirrored so that their pins face
-east into the core, pair A north of the in_* pins and pair B south of them. The FFT's delay SRAM
-stands on the south edge beside the input stack, with its pins facing the FFT. The two coefficient
-SRAMs sit flush against the notch's west inner edge at its north end, pins facing west into the
-filter. The IFFT's delay SRAM stands on the south edge of the middle region near the IFFT's last
-stage. The snapshot SRAM (8.4 x 42 um) stands on the south edge at the west end of the east region,
-mirrored so that its pins face the equalizer.
+Macros are placed by query on the core's edges and are never rotated. Every signal pin of the
+kit's macros is on M4 along the west side, so R0 faces the pins west and MY faces them east. The
+table gives the places that the floorplan check found on the placed database (run
+placement_ifft_pipelined), as lower-left corners.
 
-Each macro has a 1 um halo. A register file's 58 signal inputs each need about five hold buffers,
-about 21 um2 in all. A 3 um strip in front of every pin edge is therefore a partial placement
-blockage at 50%, which leaves about 25 um2 there for repair.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 10 18
+
+   * - Macros
+     - Place
+     - Orient
+     - Corner (um)
+   * - ``u_in_buffer.u_ram_a0``, ``a1``, ``b0``, ``b1``
+     - West edge, pair A north of the in_* pins and pair B south of them, pins east
+     - MY
+     - x 2.16, y 81.26, 63.50, 45.74, 27.98
+   * - ``u_fft.u_delay_ram``
+     - North edge of the west region, pins west toward the FFT's first stage
+     - R0
+     - 40.35, 107.09
+   * - ``u_cd_filter.u_coef_ram0``, ``u_coef_ram1``
+     - Flush against the notch's west inner edge at its north end, pins west into the filter
+     - R0
+     - x 122.87, y 112.70, 100.56
+   * - ``u_ifft.u_delay_ram``
+     - South edge of the middle region, pins west toward the IFFT's earlier stages
+     - R0
+     - 110.96, 2.16
+   * - ``u_snapshot.u_ram`` (8.4 x 42 um)
+     - South edge at the west end of the east region, pins east toward the equalizer
+     - MY
+     - 132.95, 2.16
+
+Each macro has a 1.08 um halo. A register file's 58 signal inputs each need about five hold
+buffers, about 21 um2 in all. A 5.4 um zone in front of every pin edge is therefore kept free of
+logic until detailed placement, which then opens it to the repair buffers. After placement the
+zone may hold at most 30% cells.
 
 Power grid
 ~~~~~~~~~~
@@ -812,8 +870,9 @@ neighbour slices, and skew within 80 ps in each domain. A path through the OCC's
 root buffer, two trunk levels, two gating levels and a leaf buffer comes to about 454 ps with RVT
 clock cells and about 357 ps with LVT. The clock buffers, clock gates and OCC cells are therefore
 SLVT (a few hundred cells, set through the tree's buffer list), and there is one gating level. The
-gated nets are listed for the tree builder so that their branches are built and balanced, the trunk
-runs on M5 and M6 with a wide rule, and the SRAM clock pins hang on the register tree.
+gated nets are listed for the tree builder so that their branches are built and balanced, and the
+trunk runs on M5 and M6 with a wide rule. The SRAM clock pins get their own buffers beside the
+register tree's leaves, because hung on a leaf they were the latest sinks.
 
 .. list-table::
    :header-rows: 1
@@ -833,10 +892,33 @@ runs on M5 and M6 with a wide rule, and the SRAM clock pins hang on the register
      - 350
 
 The dsp_clk pin and its OCC sit on the south edge near the x of the dsp sinks' centroid, with a
-trunk to the centre. The in_clk tree is small and starts at the in OCC by the west pins. The cfg_clk
-tree is balanced to the dsp_clk tree's insertion, so that the 2:1 paths between the AXI slave and
-the register file see little skew. A trial tree at the first placement measures these figures. SLVT
-is capped at 32% of cells.
+trunk to the centre. The in_clk tree is small and starts at the in OCC by the west pins. Each OCC is
+moved beside its clock pin after global placement. The cfg_clk tree is delayed to the dsp_clk
+tree's mean insertion, so that the 2:1 paths between the AXI slave and the register file see little
+skew and hold repair does not pad them. SLVT is capped at 32% of cells, and the synthesized netlist
+has 25.9% (run placement_ifft_pipelined).
+
+A trial tree on the placed design (run trial_clock_tree, measured by
+``scripts/clock_insertion.tcl``) meets the skew limit in every domain but misses the insertion
+limit on dsp_clk by 67 ps. The cfg_clk tree, delayed to match, misses with it. What remains for the
+insertion budget is the wide-rule trunk with fewer, larger buffers, and a stronger OCC gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Domain
+     - Insertion (ps)
+     - Skew (ps)
+   * - dsp_clk
+     - 348 to 417
+     - 69
+   * - in_clk
+     - 223 to 250
+     - 26
+   * - cfg_clk
+     - 375 to 385 (148 to 158 before the delay)
+     - 10
 
 Sizing
 ------
@@ -851,60 +933,123 @@ FFT_POINTS stays at 64. Area moves most with N, and the plan accepts 32 to 128.
      - New samples a cycle, 2(N - 16)/N
      - 32 slices give
      - Coefficient words
-     - Latency (estimate)
+     - Latency (cycles)
    * - 32
      - 1.0
      - 17.0 GBd
      - 16
-     - shorter
+     - shorter (estimate)
    * - 64
      - 1.5
      - 25.5 GBd
      - 32
-     - 177 to 192
+     - 186, worst block measured
    * - 128
      - 1.75
      - 29.75 GBd
      - 64
-     - about 290
+     - about 290 (estimate)
 
 N = 32 misses the 1.5 samples a cycle that 25.5 GBd needs. N = 128 misses the 208-cycle latency and
-needs banks of 64 words. The first synthesis counts the cells at N = 64. If the count is far from
-50,000, the planned size is corrected here, and nothing is padded or cut.
+needs banks of 64 words.
+
+The first synthesis counted 73,773 cells and 10,302 um2 with macros at N = 64 (run
+first_synthesis), 1.48 times the plan's 50,000. After the IFFT twiddles and the filter's products
+were re-pipelined the count is 64,851 cells and 9,410 um2, of which 1,100 um2 are macros, with
+7,704 flops and 96 clock gates (run placement_ifft_pipelined). That is about 1.3 times the plan.
+Most of the difference lies in the transforms' twiddle multipliers and the FFE's 14 multipliers
+(seven taps and seven LMS products). Nothing was padded or cut, and the planned size is corrected
+to about 65,000 cells.
 
 Verification
 ------------
 
 The self-checking testbench is written from this specification and the reference model by someone
-other than the RTL's author. Its runs are planned as follows, with a further run of short and
-overlong blocks.
+other than the RTL's author, and checks every decision bit-exactly against the model's cases. It has
+twelve runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 22 78
 
    * - Run
      - What it does
    * - ``workload``
-     - Full-rate traffic at several in_clk to dsp_clk phase offsets. It checks every decision and
-       gives bench_samples_per_cycle (at least 1.5) and bench_block_latency_cycles (at most 208),
-       and its activity gives the power.
-   * - ``stalls``
-     - A bursting source with pauses between blocks. It checks every block's latency.
+     - Full-rate traffic of 48 blocks with register polling and a snapshot. It checks every
+       block's latency and gives bench_samples_per_cycle (at least 1.5) and
+       bench_block_latency_cycles (at most 208), and its activity gives the power. Four more runs
+       repeat it at in_clk phase offsets of 31 and 63 ps, with a bursting source, and with in_clk
+       60 ppm fast.
    * - ``reset_dsp``, ``reset_in``, ``reset_cfg``
-     - Each reset alone in mid-traffic at a random phase. No handshake may complete while the logic
-       behind it is in reset, and an access in the first cycle after the reset ends must be handled
-       as the interface specification says.
+     - Each reset alone in traffic at a random phase, the in reset with the source mid-block. No
+       handshake may complete while the logic behind it is in reset, and an access in the first
+       cycle after the reset ends must be handled as the interface specification says.
    * - ``bank_swap``
-     - Swaps during traffic and while idle, and writes right after the swap's response. Every block
-       must use exactly one coefficient set.
+     - Swaps during traffic and while idle, single-coefficient writes with read-back, and writes
+       right after the swap's response. Every block must use exactly one coefficient set.
    * - ``axi``
-     - Every register kind, back-to-back accesses, both AW and W orders, reads and writes together,
-       and the error responses. Each access must act once.
+     - Every register kind, back-to-back accesses in every channel order, reads and writes
+       together, response backpressure, and the error responses. Each access must act once.
    * - ``snapshot``
-     - Arming, capture, reads while busy, and an arm while busy.
+     - Arming while idle and in traffic, reads while busy, and an arm while busy.
+   * - ``stalls``
+     - Input stalls, a short and a long block and the recovery from them, then a long pause inside
+       a block.
 
-Beyond the sign-off command the project checks these itself: scan shift through every chain, a
-four-state Icarus run with no unknown control output after reset, the OCC netlist simulation and
-capture-mode report above, utilization over the L core, skew and insertion per domain, the SLVT
-share, chain balance, and the floorplan and scan rules held in CI.
+The bench results come from ``signoff run`` with ``--only lock,design,bench``, then ``mutants``
+and ``coverage`` (run bench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Bench
+     - 17 of 18 items pass. ``reset_dsp`` failed on an error in the interface specification, which
+       gave the wrong edge for the decision outputs' reset. The document is fixed, and no run after
+       the fix is recorded yet.
+   * - bench_samples_per_cycle
+     - 1.5
+   * - bench_block_latency_cycles
+     - 185, and 186 after the IFFT gained two cycles
+   * - Mutants
+     - 26 of 30 over all modules and 19 of 20 in control logic, which meets both bars. The
+       survivors are a filter adder bit, the in_clk reset synchronizer's scan_mode bypass and OCC
+       test-mode mutants, which runs with scan_mode at 0 cannot reach. They still need tests.
+   * - Coverage
+     - Pass, over 90% of lines and branches
+
+The project checks what the sign-off command does not measure with its own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Script
+     - Checks
+     - Result
+   * - ``scripts/occ_sim.sh``
+     - OCC zero-delay netlist simulation of the test section's rules
+     - Pass, 300 seeded sessions
+   * - ``scripts/xcheck_sim.sh``
+     - Four-state Icarus run, no unknown control output after each reset
+     - Pass
+   * - ``scripts/scan_shift_sim.sh``
+     - A shift through every chain
+     - Pass on the stitched placed netlist, 24 chains of 305 to 306 flops, 4 lock-up latches
+   * - ``scripts/check_chains.tcl``
+     - Chain count and balance, lock-up latches at domain changes, no chain ending on a
+       synchronizer's first stage
+     - Pass on the same netlist
+   * - ``scripts/check_floorplan.tcl``
+     - Utilization over the L core, keep-outs, macro places, pin sides, scan flops and clock gates
+       on scan_en (in CI)
+     - Pass on the placed database (run placement_ifft_pipelined)
+   * - ``scripts/clock_insertion.tcl``
+     - Insertion and skew per domain
+     - On the trial tree (run trial_clock_tree) skew passes and the dsp_clk insertion fails, as
+       the clock tree section gives
+   * - ``scripts/capture_timing.tcl``
+     - Capture-mode timing of every dsp_clk and in_clk path against the functional period
+     - Not run yet on the real design
