@@ -249,7 +249,8 @@ def ifft64(y_positions):
                 b = x[base + n + half]
                 x[base + n] = _half(_add(a, b))
                 x[base + n + half] = _half(_sub(a, b))
-    _check_range(x, 16, "IFFT output")
+    # a halved butterfly reaches +32768 in one corner, so the stages carry 17 bits
+    _check_range(x, 17, "IFFT output")
     return x
 
 
