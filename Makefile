@@ -16,7 +16,7 @@ cases:
 check: test place early check-floorplan
 
 test:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/test -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test -j $(JOBS)
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(JOBS)

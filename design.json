@@ -96,7 +96,7 @@
     "plusargs": [
       "+test=workload",
       "+test=workload +phase_ps=31 +seed=2",
-      "+test=workload +phase_ps=63 +seed=3",
+      "+test=test_mode +seed=3",
       "+test=workload +burst=1 +phase_ps=47 +seed=4",
       "+test=workload +drift_ppm=-60 +seed=12",
       "+test=reset_dsp +seed=5",

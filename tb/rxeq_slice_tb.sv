@@ -215,12 +215,12 @@ module rxeq_slice_tb;
     load_words({path, "_taps.hex"}, case_taps);
     load_words({path, "_counters.hex"}, case_counters);
     case_snapshot.delete();
-    if (name == "workload")
+    if (name == "workload" || name == "fullscale")
       load_words({path, "_snapshot.hex"}, case_snapshot);
 
     if (case_setup.size() == 0 || case_beats.size() == 0 || case_decisions.size() == 0
         || case_coef.size() != 64 || case_taps.size() != 9 || case_counters.size() != 2
-        || (name == "workload" && case_snapshot.size() != 256))
+        || ((name == "workload" || name == "fullscale") && case_snapshot.size() != 256))
       fail($sformatf("case %s is missing or incomplete", name));
   endtask
 
@@ -251,6 +251,7 @@ module rxeq_slice_tb;
   real gap_probability = 0.4;
   int forced_stall_at = 27;
   bit forced_stall_done = 0;
+  bit source_hold = 0;
 
   // Accepted input blocks, as the framing rule splits the accepted beats
   class input_block;
@@ -280,6 +281,8 @@ module rxeq_slice_tb;
   // Output record
   logic [8:0] out_decisions[$];
   realtime out_first_time;
+  longint out_first_cycle;
+  longint output_first_cycles[$];
   int outputs_done = 0;
   int outputs_since_clear = 0;
   realtime output_first_times[$];
@@ -454,6 +457,7 @@ module rxeq_slice_tb;
 
   // Clocks
   longint dsp_cycle = 0;
+  bit scan_clock_free = 1;
   longint in_cycle = 0;
   longint cfg_cycle = 0;
 
@@ -481,9 +485,11 @@ module rxeq_slice_tb;
       begin
         #3.0;
         forever begin
-          scan_clk = 1;
+          if (scan_clock_free)
+            scan_clk = 1;
           #5.0;
-          scan_clk = 0;
+          if (scan_clock_free)
+            scan_clk = 0;
           #5.0;
         end
       end
@@ -525,9 +531,14 @@ module rxeq_slice_tb;
   longint last_beat_cycle = 0;
   int blocks_after_restart = 0;
 
-  always @(posedge in_clk) begin
+  // While scan_mode is high the port monitors stand aside, since the outputs carry no meaning
+  bit port_monitors_off = 0;
+
+  always @(posedge in_clk) begin : in_monitor
     bit forbidden;
     in_cycle++;
+    if (port_monitors_off)
+      disable in_monitor;
 
     // in_ready must be low while the logic behind it is in reset
     forbidden = 0;
@@ -624,7 +635,9 @@ module rxeq_slice_tb;
     dsp_cycle++;
     launch_time = $realtime - dsp_period;
 
-    // The dsp domain is in reset from the second edge after the pin falls, and dec_* are 0 from there
+    // The dsp domain is in reset from the second edge after the pin falls to the second after it
+    // rises. dec_* are synchronously reset registers, so they are 0 from the third edge after the
+    // fall, which this process samples at its fourth, up to and including the edge of release.
     if (dsp_reset_event) begin
       if ($realtime > dsp_fall)
         dsp_edges_after_fall++;
@@ -634,21 +647,26 @@ module rxeq_slice_tb;
         dsp_edges_after_rise++;
       if (dsp_edges_after_rise == 2 && dsp_reset_off < 0.0)
         dsp_reset_off = $realtime;
-      if (dsp_edges_after_fall >= 3 && dsp_edges_after_rise <= 2 && dec_valid)
-        fail("dec_valid high while the dsp domain is in reset");
-      if (dsp_edges_after_fall >= 3)
+      if (dsp_edges_after_fall >= 4 && dsp_edges_after_rise <= 3
+          && (dec_valid || dec_symbol != 0 || dec_reliability != 0 || dec_last))
+        fail($sformatf("dec_* not 0 after dsp_clk edge %0d since dsp_rst_n fell (0 from edge 3)",
+                       dsp_edges_after_fall - 1));
+      if (dsp_edges_after_fall >= 4)
         outputs_judged = 1;
     end
 
     // Nothing is judged before the first reset has acted
     if (outputs_judged && dec_valid) begin
-      if (out_decisions.size() == 0)
+      if (out_decisions.size() == 0) begin
         out_first_time = launch_time;
+        out_first_cycle = dsp_cycle - 1;
+      end
       out_decisions.push_back({dec_last, dec_reliability, dec_symbol});
       if (dec_last) begin
         if (out_decisions.size() != 24)
           fail($sformatf("dec_last with decision %0d of a block, not the 24th", out_decisions.size()));
         output_first_times.push_back(out_first_time);
+        output_first_cycles.push_back(out_first_cycle);
         output_last_times.push_back(launch_time);
         output_last_cycles.push_back(dsp_cycle - 1);
         match_output(out_decisions.size() > 24 ? 24 : out_decisions.size(), launch_time);
@@ -663,9 +681,10 @@ module rxeq_slice_tb;
       if (dec_symbol != 0 || dec_reliability != 0 || dec_last != 0)
         fail("dec_symbol, dec_reliability or dec_last not 0 while dec_valid is low");
       if (out_decisions.size() != 0) begin
-        if (dsp_reset_event && dsp_edges_after_fall >= 1 && dsp_edges_after_fall <= 3) begin
+        if (dsp_reset_event && dsp_edges_after_fall == 4) begin
           note($sformatf("dsp reset cut an output block after %0d decisions", out_decisions.size()));
           output_first_times.push_back(out_first_time);
+          output_first_cycles.push_back(out_first_cycle);
           output_last_times.push_back(launch_time);
           output_last_cycles.push_back(dsp_cycle - 1);
           match_output(out_decisions.size(), launch_time);
@@ -677,7 +696,7 @@ module rxeq_slice_tb;
     end
 
     // Once the outputs are cleared, every block in flight is lost and the equalizers restart
-    if (dsp_reset_event && dsp_edges_after_fall == 3 && !dsp_cut_done && !startup) begin
+    if (dsp_reset_event && dsp_edges_after_fall == 4 && !dsp_cut_done && !startup) begin
       dsp_cut_done = 1;
       for (int c = next_block; c < accepted.size(); c++)
         accepted[c].status = DROP;
@@ -713,13 +732,15 @@ module rxeq_slice_tb;
   bit b_waiting = 0;
   bit r_waiting = 0;
 
-  always @(posedge cfg_clk) begin
+  always @(posedge cfg_clk) begin : cfg_monitor
     bit readies_low;
     bit responses_low;
     bit exact;
     bit b_new;
     bit r_new;
     cfg_cycle++;
+    if (port_monitors_off)
+      disable cfg_monitor;
     readies_low = 0;
     responses_low = 0;
     exact = 1;
@@ -817,6 +838,35 @@ module rxeq_slice_tb;
     end
   end
 
+  // Every output is a register, or a ready register ANDed with a registered reset, so in func
+  // each changes only at a rising edge of its own clock
+  realtime in_edge_time = -1.0;
+  realtime dsp_edge_time = -1.0;
+  realtime cfg_edge_time = -1.0;
+
+  always @(posedge in_clk)
+    in_edge_time = $realtime;
+
+  always @(posedge dsp_clk)
+    dsp_edge_time = $realtime;
+
+  always @(posedge cfg_clk)
+    cfg_edge_time = $realtime;
+
+  function automatic void check_output_edge(string what, realtime edge_time);
+    if (!startup && !port_monitors_off && !scan_mode && $realtime != edge_time)
+      fail($sformatf("%s changed %0.3f ns after the last rising edge of its clock", what, $realtime - edge_time));
+  endfunction
+
+  always @(in_ready)
+    check_output_edge("in_ready", in_edge_time);
+
+  always @(dec_valid, dec_symbol, dec_reliability, dec_last)
+    check_output_edge("dec_*", dsp_edge_time);
+
+  always @(cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_bresp, cfg_rvalid, cfg_rdata, cfg_rresp)
+    check_output_edge("an AXI output", cfg_edge_time);
+
   // 17 of every 20 in_clk cycles produce a beat, evenly spread
   function automatic bit produces(longint cycle);
     return ((cycle + pattern_offset) * 17) % 20 < 17;
@@ -838,6 +888,8 @@ module rxeq_slice_tb;
       bit taken;
       bit want;
       @(posedge in_clk);
+      if (source_hold)
+        continue;
       taken = in_valid && in_ready;
       #(drive_delay);
       if (taken) begin
@@ -2030,6 +2082,40 @@ module rxeq_slice_tb;
     source_loop = 0;
     wait_dsp_cycles(600);
     check_all_out();
+
+    // Full-scale tones, one bin a block, through coefficients near full scale. The filter's
+    // products reach 2^23, and the snapshot shows the equalizer inputs they give. LMS updates of
+    // the traffic before are still pending, so the bench's arithmetic, which verify_case holds to
+    // the case file, gives the decisions and taps.
+    load_case("fullscale");
+    verify_case("fullscale");
+    apply_setup(case_setup);
+    stream = case_beats;
+    stream_position = 0;
+    source_run = 1;
+    wait_drained(outputs_done + int'(case_counters[0]), 20000.0);
+    check_all_out();
+    check_taps_model();
+    check_counters(case_counters[0], case_counters[1]);
+    check_register(STATUS, 32'(active_bank) | 32'h4, 32'h7);
+    begin
+      logic [31:0] words[256];
+      read_snapshot(words);
+      foreach (words[w])
+        if (words[w] != case_snapshot[w]) begin
+          fail($sformatf("SNAP[%0d] %h, the full-scale case expects %h", w, words[w], case_snapshot[w]));
+          break;
+        end
+    end
+
+    // Again from the feedback taps' upper limit, so that they saturate the other way too
+    write_register(DFE_TAP, 32'h1FF);
+    write_register(DFE_TAP + 12'h4, 32'h1FF);
+    stream_position = 0;
+    source_run = 1;
+    wait_drained(outputs_done + int'(case_counters[0]), 20000.0);
+    check_all_out();
+    check_taps_model();
   endtask
 
   task automatic run_stalls();
@@ -2062,6 +2148,213 @@ module rxeq_slice_tb;
     if (outputs_done != 8)
       fail($sformatf("%0d output blocks, expected 8", outputs_done));
     check_counters(4, 2);
+  endtask
+
+  // Test mode. Each OCC gives exactly the programmed number of functional pulses per capture, so a
+  // block in flight in the dsp domain comes out that many cycles earlier, counted against the dsp_clk
+  // edges that the session suppresses, than after a session with no capture at all. The in domain
+  // takes one beat per capture pulse from a source that holds its first beat through the capture,
+  // and the block is then completed in func. No clock edge reaches a flop while scan_en is high,
+  // so the runs mean the same on a scan-inserted netlist.
+  task automatic dsp_ticks(int count);
+    repeat (count) @(posedge dsp_clk);
+    #(0.2);
+  endtask
+
+  // Waits until a dsp_clk edge after which cfg_clk is low, so that u_cfg_clock_mux never makes an
+  // extra rising edge when scan_mode falls
+  task automatic cfg_low_tick();
+    do
+      dsp_ticks(1);
+    while (cfg_clk);
+  endtask
+
+  task automatic scan_clock_pulse();
+    scan_clk = 1;
+    #(5.0);
+    scan_clk = 0;
+  endtask
+
+  // A capture of no pulses leaves scan_en low throughout
+  task automatic test_session(bit capture, int dsp_pulses, int in_pulses, logic [80:0] held_beat,
+                              output int session_edges);
+    longint start_cycle;
+    port_monitors_off = 1;
+    start_cycle = dsp_cycle;
+    scan_pulses_dsp = 2'(dsp_pulses);
+    scan_pulses_in = 2'(in_pulses);
+    scan_mode = 1;
+    dsp_ticks(12);
+    scan_en = capture;
+    dsp_ticks(45);
+    in_valid = 1;
+    {in_last, in_data} = held_beat;
+    dsp_ticks(5);
+    scan_en = 0;
+    dsp_ticks(24);
+    in_valid = 0;
+    dsp_ticks(11);
+    cfg_low_tick();
+    scan_mode = 0;
+    session_edges = int'(dsp_cycle - start_cycle);
+    dsp_ticks(12);
+    port_monitors_off = 0;
+  endtask
+
+  task automatic push_case_block(int index);
+    for (int b = 0; b < 16; b++)
+      stream.push_back(case_beats[16 * (index % 8) + b]);
+  endtask
+
+  task automatic run_test_mode();
+    bit capture[5] = '{0, 1, 1, 1, 1};
+    int dsp_pulses[5] = '{2, 0, 1, 2, 3};
+    int in_pulses[5] = '{2, 1, 2, 3, 0};
+    longint phase[5];
+    load_case("static");
+    verify_case("static");
+    setup_bench();
+    release_resets();
+    apply_setup(case_setup);
+    @(negedge scan_clk);
+    scan_clock_free = 0;
+    source_mode = FULL;
+
+    // Pair A, B read back to back in func, for reference
+    push_case_block(0);
+    push_case_block(1);
+    source_run = 1;
+    wait_outputs(2, 5000.0);
+    note($sformatf("in func the second of two back-to-back blocks starts %0d cycles after the first",
+                   output_first_cycles[1] - output_first_cycles[0]));
+
+    for (int session = 0; session < 5; session++) begin
+      int prior;
+      int edges;
+      int taken;
+      int c_start;
+      int expected;
+      source_run = 0;
+      wait_dsp_cycles(300);
+      prior = outputs_done;
+      push_case_block(2 + 3 * session);
+      push_case_block(3 + 3 * session);
+      source_run = 1;
+      while (outputs_done < prior + 1)
+        dsp_ticks(1);
+
+      // A has left, B is in the dsp pipeline and C waits at the source. B's latency includes the
+      // session, so the bound does not apply to it.
+      for (int c = next_block; c < accepted.size(); c++)
+        accepted[c].back_to_back = 0;
+      source_run = 0;
+      source_hold = 1;
+      c_start = stream.size();
+      push_case_block(4 + 3 * session);
+      test_session(capture[session], dsp_pulses[session], in_pulses[session], stream[c_start], edges);
+      taken = !capture[session] ? 0 : in_pulses[session] > 2 ? 2 : in_pulses[session];
+      if (taken > 0) begin
+        partial_first_time = $realtime;
+        partial_first_cycle = in_cycle - 100;
+        for (int b = 0; b < taken; b++)
+          partial.push_back(stream[c_start][79:0]);
+      end
+      stream_position = c_start + taken;
+      beat_in_block = taken;
+      source_hold = 0;
+      source_run = 1;
+      wait_outputs(prior + 3, 5000.0);
+      if (outputs_done >= prior + 2) begin
+        phase[session] = output_first_cycles[prior + 1] - output_first_cycles[prior] - edges;
+        note($sformatf("session %0d: %0s, pulses %0d on dsp_clk and %0d on in_clk; %0s", session,
+                       capture[session] ? "capture" : "no capture", dsp_pulses[session], in_pulses[session],
+                       $sformatf("B starts %0d cycles after A over %0d test-mode edges",
+                                 output_first_cycles[prior + 1] - output_first_cycles[prior], edges)));
+        expected = !capture[session] ? 0 : dsp_pulses[session] > 2 ? 2 : dsp_pulses[session];
+        if (session > 0 && phase[0] - phase[session] != expected)
+          fail($sformatf("a capture of %0d dsp_clk pulses advanced the dsp domain by %0d cycles",
+                         dsp_pulses[session], phase[0] - phase[session]));
+      end
+    end
+    source_run = 0;
+    wait_dsp_cycles(300);
+    check_all_out();
+    check_counters(outputs_since_clear, 0);
+
+    scan_reset_bypass();
+  endtask
+
+  // In scan_mode each domain's reset is the inverted pin, with no clock edge in between. With every
+  // clock stopped, the in and cfg readies follow their pins at once. A scan_clk pulse in capture
+  // clocks only the cfg domain, which then sees the dsp domain in reset or out of it, and one dsp_clk
+  // capture pulse resets the dsp domain, which CONTROL shows afterwards.
+  task automatic scan_reset_bypass();
+    write_register(CONTROL, 32'h0000_3403);
+    check_register(CONTROL, 32'h0000_3403);
+    wait_dsp_cycles(20);
+    port_monitors_off = 1;
+    scan_pulses_dsp = 1;
+    scan_pulses_in = 0;
+    scan_mode = 1;
+    dsp_ticks(12);
+    if (!in_ready || !cfg_awready || !cfg_wready || !cfg_arready)
+      fail($sformatf("idle readies in scan_mode: in %0d aw %0d w %0d ar %0d", in_ready, cfg_awready,
+                     cfg_wready, cfg_arready));
+
+    @(posedge in_clk);
+    #(0.2);
+    in_rst_n = 0;
+    #(0.05);
+    if (in_ready)
+      fail("in_ready high with in_rst_n low in scan_mode");
+    #(0.2);
+    in_rst_n = 1;
+    #(0.05);
+    if (!in_ready)
+      fail("in_ready low again after in_rst_n rose in scan_mode with no in_clk edge");
+
+    @(posedge cfg_clk);
+    #(0.2);
+    cfg_rst_n = 0;
+    #(0.05);
+    if (cfg_awready || cfg_wready || cfg_arready)
+      fail("an AXI ready high with cfg_rst_n low in scan_mode");
+    #(0.2);
+    cfg_rst_n = 1;
+    #(0.05);
+    if (!cfg_awready || !cfg_wready || !cfg_arready)
+      fail("AXI readies low again after cfg_rst_n rose in scan_mode with no clock edge");
+
+    // dsp_rst_n falls while the dsp domain has no clock
+    dsp_ticks(12);
+    dsp_rst_n = 0;
+    #(0.1);
+    scan_clk = 1;
+    #(0.1);
+    if (cfg_awready || cfg_wready || cfg_arready)
+      fail("AXI readies high after a scan_clk edge with dsp_rst_n low in scan_mode");
+    #(4.9);
+    scan_clk = 0;
+    dsp_ticks(11);
+    scan_en = 1;
+    dsp_ticks(11);
+    scan_en = 0;
+    dsp_ticks(24);
+    dsp_rst_n = 1;
+    dsp_ticks(11);
+    scan_clock_pulse();
+    if (!cfg_awready || !cfg_wready || !cfg_arready)
+      fail("AXI readies low after a scan_clk edge with dsp_rst_n high in scan_mode");
+    dsp_ticks(11);
+    cfg_low_tick();
+    scan_mode = 0;
+    dsp_ticks(12);
+    port_monitors_off = 0;
+
+    // The dsp domain was reset by the one capture pulse
+    check_register(CONTROL, CONTROL_RESET);
+    check_register(FFE_TAP + 12'hC, 32'h200);
+    check_register(STATUS, 32'h0, 32'h1);
   endtask
 
   // Top
@@ -2105,6 +2398,7 @@ module rxeq_slice_tb;
       "axi": run_axi();
       "snapshot": run_snapshot();
       "stalls": run_stalls();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
