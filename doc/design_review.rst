@@ -25,7 +25,7 @@ placed database of run placement_ifft_pipelined. A finding whose check has not r
      - Four slots (both halves of each SRAM) with Gray-coded counts, and an admission rule that
        raises in_ready for a first beat only when the block's read will start within 45 cycles.
      - ``workload`` and its runs at phase offsets, with a bursting source and with drift: pass,
-       1.5 samples a cycle and 185 cycles worst (run bench)
+       1.5 samples a cycle and 187 cycles worst (run bench)
    * - R2
      - At FFT_POINTS = 128 the latency is about 290 cycles against 208 and the banks need 64 words.
        At 32 the slice gives 1.0 samples a cycle against 1.5.
@@ -65,9 +65,8 @@ placed database of run placement_ifft_pipelined. A finding whose check has not r
        edge, which takes a beat that the buffer in reset drops. The AXI readies fail the same way.
      - Serious
      - Each ready output is gated by its domain's synchronized reset.
-     - ``reset_in`` and ``reset_cfg``: pass. ``reset_dsp`` failed on an error in the interface
-       specification about the decision outputs' reset edge, since fixed there. No run after the
-       fix is recorded.
+     - ``reset_dsp``, ``reset_in`` and ``reset_cfg``: pass. ``reset_dsp`` first failed on an error in
+       the interface specification about the decision outputs' reset edge, which is fixed there.
    * - R8
      - A request held for one cfg_clk cycle is seen at two dsp_clk edges, so a clearing write or a
        coefficient write acts twice.
@@ -95,7 +94,8 @@ placed database of run placement_ifft_pipelined. A finding whose check has not r
      - Serious
      - scan_en and scan_mode pass the OCC's synchronizer, the gate closes on a registered enable
        before the mux can move, and the tester changes scan_mode only while scan_en is low.
-     - OCC zero-delay netlist simulation: pass, 300 seeded sessions
+     - OCC zero-delay netlist simulation: pass, 300 seeded sessions. ``test_mode`` checks the pulse
+       counts at the ports.
    * - R12
      - Yosys ties an inferred clock gate's SE low, so in shift the registers behind it clock only
        when their enable happens to be 1, and their chains corrupt.
@@ -143,7 +143,7 @@ placed database of run placement_ifft_pipelined. A finding whose check has not r
        slot-count ends completes. While the dsp domain is in reset the AXI readies are low, open
        transfers end with SLVERR and both toggle ends are cleared. A cfg reset clears the register
        file's toggles.
-     - ``reset_in`` and ``reset_cfg``: pass. ``reset_dsp``: failed as in R7.
+     - ``reset_dsp``, ``reset_in`` and ``reset_cfg``: pass
    * - S2
      - A staging register commits a coefficient word only when its second half is written.
        Software that changes COEF[5] alone never changes the bank, and a later write to another
@@ -161,8 +161,8 @@ placed database of run placement_ifft_pipelined. A finding whose check has not r
      - Both edges of each reset pass two plain flops. The domain reset is a register, so every
        ready changes only on a clock edge and falls at the edge at which its logic enters reset.
        scan_mode bypasses the synchronizer.
-     - ``reset_in`` and ``reset_cfg`` with synchronized assertion: pass. ``reset_dsp``: failed as
-       in R7. Sign-off ``crossings``: not run yet.
+     - ``reset_dsp``, ``reset_in`` and ``reset_cfg`` with synchronized assertion: pass.
+       ``test_mode`` checks the scan_mode bypass. Sign-off ``crossings``: not run yet.
    * - S4
      - Counting 16 beats with no rule for in_last, one short block from the source, or a source
        that resumes mid-block after an in reset, leaves every later block built from the tail of one

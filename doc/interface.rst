@@ -465,6 +465,7 @@ each chain. In shift (scan_mode and scan_en high) all domains run on scan_clk, a
 scan_out forms 24 chains. The scan flops have only a QN output, so the data inverts at every flop
 and a chain's output polarity follows its length. In capture (scan_mode high, scan_en low) each OCC
 gives the number of at-speed pulses on its scan_pulses port, and the cfg domain takes one scan_clk
-pulse. While scan_mode is high each domain's reset follows its reset pin directly, and the values
-of in_ready, dec_* and the AXI outputs carry no meaning. The cfg domain must be reset after test
-mode. This and the other tester rules are in the specification's test section.
+pulse. While scan_mode is high each domain's reset follows its reset pin directly, so in_ready and
+the AXI readies, cfg_bvalid and cfg_rvalid are low while their reset pin is low, with no clock edge
+needed. Otherwise the functional outputs follow whatever the chains loaded and carry no meaning to
+the slice's neighbours. The cfg domain must be reset after test mode. This and the other tester rules are in the specification's test section.

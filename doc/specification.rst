@@ -977,9 +977,9 @@ twelve runs.
    * - ``workload``
      - Full-rate traffic of 48 blocks with register polling and a snapshot. It checks every
        block's latency and gives bench_samples_per_cycle (at least 1.5) and
-       bench_block_latency_cycles (at most 208), and its activity gives the power. Four more runs
-       repeat it at in_clk phase offsets of 31 and 63 ps, with a bursting source, and with in_clk
-       60 ppm fast.
+       bench_block_latency_cycles (at most 208), and its activity gives the power. Three more runs
+       repeat it at an in_clk phase offset of 31 ps, with a bursting source at 47 ps, and with
+       in_clk 60 ppm fast, which sweeps every phase.
    * - ``reset_dsp``, ``reset_in``, ``reset_cfg``
      - Each reset alone in traffic at a random phase, the in reset with the source mid-block. No
        handshake may complete while the logic behind it is in reset, and an access in the first
@@ -991,13 +991,18 @@ twelve runs.
      - Every register kind, back-to-back accesses in every channel order, reads and writes
        together, response backpressure, and the error responses. Each access must act once.
    * - ``snapshot``
-     - Arming while idle and in traffic, reads while busy, and an arm while busy.
+     - Arming while idle and in traffic, reads while busy, and an arm while busy, then a generated
+       full-scale case that drives the filter products and the LMS accumulators to their limits.
+   * - ``test_mode``
+     - Test sessions with a block in flight. Each capture of 0, 1, 2 or 3 programmed pulses must
+       advance the dsp domain by exactly 0, 1, 2 or 2 cycles and the in domain by as many beats,
+       and in scan_mode the readies must follow their reset pins with no clock.
    * - ``stalls``
      - Input stalls, a short and a long block and the recovery from them, then a long pause inside
        a block.
 
-The bench results come from ``signoff run`` with ``--only lock,design,bench``, then ``mutants``
-and ``coverage`` (run bench).
+The bench results come from ``signoff run`` with ``--only lock,design,bench,coverage,mutants``
+(run bench).
 
 .. list-table::
    :header-rows: 1
@@ -1006,19 +1011,17 @@ and ``coverage`` (run bench).
    * - Check
      - Result
    * - Bench
-     - 17 of 18 items pass. ``reset_dsp`` failed on an error in the interface specification, which
-       gave the wrong edge for the decision outputs' reset. The document is fixed, and no run after
-       the fix is recorded yet.
+     - 18 of 18 items pass (all twelve runs)
    * - bench_samples_per_cycle
      - 1.5
    * - bench_block_latency_cycles
-     - 185, and 186 after the IFFT gained two cycles
+     - 187
    * - Mutants
-     - 26 of 30 over all modules and 19 of 20 in control logic, which meets both bars. The
-       survivors are a filter adder bit, the in_clk reset synchronizer's scan_mode bypass and OCC
-       test-mode mutants, which runs with scan_mode at 0 cannot reach. They still need tests.
+     - 30 of 30 over all modules and 20 of 20 in control logic
    * - Coverage
-     - Pass, over 90% of lines and branches
+     - 99.77% of lines and 99.29% of branches. The three points left are saturations that no
+       input reaches: the real part of the filter's product peaks below its limit, and the inverse
+       twiddles' inputs stay below 16,400 in magnitude.
 
 The project checks what the sign-off command does not measure with its own scripts.
 

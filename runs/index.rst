@@ -51,7 +51,7 @@ detailed routing.
      - 
      - +1.8% hold buffers
    * - `bench <bench.rst>`_
-     - RTL bench, mutants, coverage
+     - RTL bench, mutants, coverage (all pass)
      - 
      - 
      - 

@@ -35,10 +35,10 @@ table; the run records in runs/ hold the report lines.
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput (bench_samples_per_cycle) | at least 1.5 | 1.5000 | bench, `test=workload` |
-| latency, first beat to last decision (bench_block_latency_cycles) | at most 208 | 185 (186 after the IFFT re-pipelining) | bench, `test=workload` |
-| bench runs | all pass | 11 of 12 pass, reset_dsp open (tb/pending) | bench |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | bench |
-| coverage | 90% of lines and branches | passed | bench |
+| latency, first beat to last decision (bench_block_latency_cycles) | at most 208 | 187 | bench, `test=workload` |
+| bench runs | all pass | 12 of 12 | bench |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | bench |
+| coverage | 90% of lines and branches | 99.77% of lines, 99.29% of branches | bench |
 | cells (planned 50,000, ceiling 150,000 by the locked 100,000) | | 73,773 first, 64,851 now | first_synthesis, placement_ifft_pipelined |
 | placed setup WNS, dsp_clk (5% of 941 ps) | no worse than -47 ps | +2.7 ps | placement_ifft_pipelined |
 | placed setup WNS, in_clk / cfg_clk | within 5% of the period | +508.5 ps / +386.4 ps | placement_ifft_pipelined |
@@ -61,8 +61,8 @@ committed.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, run by CI: sign-off's lock, design, bench and mutants checks, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make test` | `signoff run signoff/rxeq_slice.toml --only lock,design,bench,mutants` |
+| `make check` | the test command, run by CI: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make test` | `signoff run signoff/rxeq_slice.toml --only lock,design,bench,coverage,mutants` |
 | `make cases` | regenerates tests/cases/ from the reference model |
 | `make place` | synthesis, floorplan and placement (ORFS with the hooks in flow/) |
 | `make cts_trial` | a trial clock tree on the placed design and the insertion and skew report |
