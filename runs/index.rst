@@ -50,6 +50,14 @@ detailed routing.
      - 
      - 
      - +1.8% hold buffers
+   * - `stitched_placement <stitched_placement.rst>`_
+     - placement with chains
+     - 
+     - 
+     - 
+     - 0 (trial global route)
+     - 
+     - 10,154
    * - `bench <bench.rst>`_
      - RTL bench, mutants, coverage (all pass)
      - 

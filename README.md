@@ -22,8 +22,8 @@ in [doc/interface.rst](doc/interface.rst), the plan's review in
 The specification, reference model, RTL, testbench, constraints and flow are in place at full
 size, and the design has been placed on its L-shaped floorplan at 941 ps with every clock met in all
 three modes. It is **not signed off**: no run has yet reached routing and GDS, and the whole
-`signoff` run has not been made. Chains are stitched after global placement (24 chains of 305 or
-306 flops) and shift cleanly in simulation on the placed netlist. The trial clock tree misses the
+`signoff` run has not been made. Chains are stitched after global placement (24 chains of 319 or
+320 flops) and shifted cleanly in simulation on an earlier placed netlist. The trial clock tree misses the
 350 ps insertion limit on dsp_clk (417 ps), which is the main open item of the clock plan. RTL is
 not frozen.
 
@@ -46,7 +46,7 @@ table; the run records in runs/ hold the report lines.
 | utilization over the L core | 54% at the start | 49.3% (die 201.7 x 126.1 um) | placement_ifft_pipelined |
 | clock insertion, dsp_clk / in_clk / cfg_clk | at most 350 ps | 417 / 250 / 385 ps (miss on dsp_clk, cfg_clk) | trial_clock_tree |
 | clock skew per domain | at most 80 ps | 69 / 26 / 10 ps | trial_clock_tree |
-| scan chains | 24, within 10% | 24 of 305 to 306 | placement with stitching, scripts/check_chains.tcl |
+| scan chains | 24, within 10% | 24 of 319 to 320, 4 lock-up latches | stitched_placement |
 | SLVT share | at most 32% | 25.9% at synthesis | placement_ifft_pipelined |
 | `signoff run --early` on the placed database | PARTIAL with no failure | PARTIAL, all passed | placement_ifft_pipelined |
 | routing, DRC, LVS, IR drop, power, sign-off slack in three modes | SIGNOFF PASS | not run yet | |
