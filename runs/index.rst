@@ -52,9 +52,9 @@ detailed routing.
      - +1.8% hold buffers
    * - `stitched_placement <stitched_placement.rst>`_
      - placement with chains
-     - 
-     - 
-     - 
+     - -5.5
+     - -5.6
+     - +2.0
      - 0 (trial global route)
      - 
      - 10,154

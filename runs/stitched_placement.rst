@@ -32,6 +32,26 @@ From the CI run::
    figures: timed_endpoints=47904 exceptions=19 excepted_endpoints=3060 max_delays_ns=0.94
    SIGNOFF PARTIAL rxeq_slice (not signed off)
 
+Placed timing of this database at SS, wires estimated from placement, ideal clocks
+(``flow/timing_report.tcl``)::
+
+   mode func
+   clock dsp_clk   setup WNS -5.5 ps, TNS -5.6 ps over 2 endpoints; hold WNS 2.0 ps
+   clock in_clk    setup WNS 507.6 ps, TNS 0.0 ps over 0 endpoints; hold WNS 28.8 ps
+   clock cfg_clk   setup WNS 297.6 ps, TNS 0.0 ps over 0 endpoints; hold WNS 24.9 ps
+   mode shift
+   clock scan_clk  setup WNS 303.8 ps, TNS 0.0 ps over 0 endpoints; hold WNS 2.0 ps
+   mode capture
+   clock dsp_clk   setup WNS -5.5 ps, TNS -5.6 ps over 2 endpoints; hold WNS 2.0 ps
+
+   u_fft/u_twiddle2_lower.g_forward.product_common[24]$_DFF_P_/D  879.19  884.64   -5.45 (VIOLATED)
+   u_ffe/u_update.gen_lane[5].sum[16]$_DFF_P_/D                   879.81  879.97   -0.16 (VIOLATED)
+
+Against the run without chains (placement_ifft_pipelined) dsp_clk went from +2.7 to -5.5 ps, inside
+the 47 ps (5%) that this stage allows, and the worst hold fell from +25 to +2 ps on the new shift
+paths. The two failing endpoints are the FFT's forward twiddle multiply and the FFE's LMS sum, the
+same two classes that had the least margin before; both are for the RTL at the next timing round.
+
 The chains hold 319 or 320 flops each, and only chains 0 and 23 change domain, through two
 lock-up latches each. With the chains stitched, the early run times the scan ports against their
 chain heads' and tails' clocks (design review R10) and still finds nothing unconstrained.

@@ -20,15 +20,18 @@ in [doc/interface.rst](doc/interface.rst), the plan's review in
 ## Status
 
 The specification, reference model, RTL, testbench, constraints and flow are in place at full
-size, and the design has been placed on its L-shaped floorplan at 941 ps with every clock met in all
-three modes. It is **not signed off**: no run has yet reached routing and GDS, and the whole
+size, and the design has been placed on its L-shaped floorplan at 941 ps: every clock meets in all
+three modes without chains, and with them dsp_clk is 5.5 ps short on two endpoints, inside the 5%
+that placement allows. It is **not signed off**: no run has yet reached routing and GDS, and the whole
 `signoff` run has not been made. Chains are stitched after global placement (24 chains of 319 or
 320 flops) and shifted cleanly in simulation on an earlier placed netlist. The trial clock tree misses the
 350 ps insertion limit on dsp_clk (417 ps), which is the main open item of the clock plan. RTL is
 not frozen.
 
-The figures below come from commit FIGURES_COMMIT of this repository and the runs named in the
-table; the run records in runs/ hold the report lines.
+The RTL has not changed since commit 3d76268. The bench figures come from commit 28befe2, the
+stitched placement from commit 6f0d7f2 as CI runs it, and the other placement and clock-tree figures
+from a flow run on the RTL of commit 3d76268 before the chains were stitched. The run records in
+runs/ hold the report lines.
 
 ## Targets and results
 
@@ -40,10 +43,10 @@ table; the run records in runs/ hold the report lines.
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | bench |
 | coverage | 90% of lines and branches | 99.77% of lines, 99.29% of branches | bench |
 | cells (planned 50,000, ceiling 150,000 by the locked 100,000) | | 73,773 first, 64,851 now | first_synthesis, placement_ifft_pipelined |
-| placed setup WNS, dsp_clk (5% of 941 ps) | no worse than -47 ps | +2.7 ps | placement_ifft_pipelined |
-| placed setup WNS, in_clk / cfg_clk | within 5% of the period | +508.5 ps / +386.4 ps | placement_ifft_pipelined |
-| placed hold WNS | not negative | +25.1 ps | placement_ifft_pipelined |
-| utilization over the L core | 54% at the start | 49.3% (die 201.7 x 126.1 um) | placement_ifft_pipelined |
+| placed setup WNS, dsp_clk (5% of 941 ps) | no worse than -47 ps | +2.7 ps without chains, -5.5 ps with chains | placement_ifft_pipelined, stitched_placement |
+| placed setup WNS, in_clk / cfg_clk | within 5% of the period | +507.6 ps / +297.6 ps | stitched_placement |
+| placed hold WNS | not negative | +2.0 ps | stitched_placement |
+| utilization over the L core | 54% at the start | 49.6% (die 201.7 x 126.1 um) | stitched_placement |
 | clock insertion, dsp_clk / in_clk / cfg_clk | at most 350 ps | 417 / 250 / 385 ps (miss on dsp_clk, cfg_clk) | trial_clock_tree |
 | clock skew per domain | at most 80 ps | 69 / 26 / 10 ps | trial_clock_tree |
 | scan chains | 24, within 10% | 24 of 319 to 320, 4 lock-up latches | stitched_placement |
