@@ -58,6 +58,14 @@ detailed routing.
      - 0 (trial global route)
      - 
      - 10,154
+   * - `trial_route <trial_route.rst>`_
+     - detailed route (final report stopped)
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 
    * - `bench <bench.rst>`_
      - RTL bench, mutants, coverage (all pass)
      - 

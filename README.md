@@ -22,8 +22,8 @@ in [doc/interface.rst](doc/interface.rst), the plan's review in
 The specification, reference model, RTL, testbench, constraints and flow are in place at full
 size, and the design has been placed on its L-shaped floorplan at 941 ps: every clock meets in all
 three modes without chains, and with them dsp_clk is 5.5 ps short on two endpoints, inside the 5%
-that placement allows. It is **not signed off**: no run has yet reached routing and GDS, and the whole
-`signoff` run has not been made. Chains are stitched after global placement (24 chains of 319 or
+that placement allows. It is **not signed off**: a trial run routed the design with no router violation, but its final
+report stopped before the GDS, and the whole `signoff` run has not been made. Chains are stitched after global placement (24 chains of 319 or
 320 flops) and shifted cleanly in simulation on an earlier placed netlist. The trial clock tree misses the
 350 ps insertion limit on dsp_clk (417 ps), which is the main open item of the clock plan. RTL is
 not frozen.
@@ -52,7 +52,8 @@ runs/ hold the report lines.
 | scan chains | 24, within 10% | 24 of 319 to 320, 4 lock-up latches | stitched_placement |
 | SLVT share | at most 32% | 25.9% at synthesis | placement_ifft_pipelined |
 | `signoff run --early` on the placed database | PARTIAL with no failure | PARTIAL, all passed | placement_ifft_pipelined |
-| routing, DRC, LVS, IR drop, power, sign-off slack in three modes | SIGNOFF PASS | not run yet | |
+| detailed routing | no violation | 0 markers after five passes, no overflow | trial_route |
+| GDS, DRC, LVS, IR drop, power, sign-off slack in three modes | SIGNOFF PASS | not run yet | |
 
 ## Building and testing
 
