@@ -5,7 +5,7 @@ PYTHON ?= python3
 CONFIG := signoff/rxeq_slice.toml
 JOBS ?= 8
 
-.PHONY: all cases check test early signoff unit checks clean
+.PHONY: all cases check test early signoff own-checks unit checks clean
 
 all: cases place
 
@@ -21,8 +21,30 @@ test:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(JOBS)
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+# Sign-off from a clean checkout: the flow to GDS, the sign-off command and
+# the project's own checks on the routed design. Every step runs, and the
+# target fails if any of them failed.
+signoff: finish
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+
+own-checks:
+	@status=0; \
+	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD_EXE) -exit -no_splash -threads $(FLOW_CORES) scripts/clock_insertion.tcl || status=1; \
+	CAPTURE_DB=$(FINAL_ODB) CAPTURE_SPEF=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD_EXE) -exit -no_splash -threads $(FLOW_CORES) scripts/capture_timing.tcl || status=1; \
+	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift_sim.sh $(FINAL_NETLIST) $(FLOW_RESULTS)/scan_chains.txt || status=1; \
+	FLOW_HOME=$(FLOW_HOME) bash scripts/occ_sim.sh $(FINAL_NETLIST) || status=1; \
+	bash scripts/xcheck_sim.sh || status=1; \
+	test $$status = 0 && echo "OWN CHECKS PASS" || echo "OWN CHECKS FAIL"; \
+	exit $$status
 
 unit:
 	bash tests/unit/fft/run.sh

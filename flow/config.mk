@@ -39,10 +39,11 @@ export SYNTH_CLOCK_GATE_MIN_FLOPS = 4
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # Floorplan
-# The outline follows from DIE_HEIGHT alone (outline.py). The first synthesis
-# gave 10,974 um2 of cells with scan flops and macros; with about 60 um2 of
-# taps that fills 54% of the L-shaped core at this height (outline.py height).
-export DIE_HEIGHT     ?= 126.09
+# The outline follows from DIE_HEIGHT alone (outline.py). The frozen netlist
+# has 10,200.9 um2 of cells, scan flops, taps and macros at the floorplan;
+# 54% utilization of the L-shaped core gives this height
+# (outline.py height 10200.9 2.16 0.54).
+export DIE_HEIGHT     ?= 121.23
 export CORE_MARGIN_UM ?= 2.16
 export DIE_AREA       = $(shell $(PYTHON_EXE) $(FLOW_DIR)/outline.py die $(DIE_HEIGHT) $(CORE_MARGIN_UM))
 export CORE_AREA      = $(shell $(PYTHON_EXE) $(FLOW_DIR)/outline.py core $(DIE_HEIGHT) $(CORE_MARGIN_UM))

@@ -1,6 +1,21 @@
 # Floorplan hook: scan flops, then the pins by edge
 
 source $::env(FLOW_DIR)/scan_replace.tcl
+
+# The OCC gates drive their clock mux and, through it, the whole domain's
+# tree. The trial tree (run trial_clock_tree) spent about 105 ps in the dsp
+# OCC's ICGx1 and its wire to the mux, so each OCC gate is an ICGx4.
+foreach name {u_occ_dsp/u_gate.u_cell u_occ_in/u_gate.u_cell} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "OCC clock gate $name not found"
+  }
+  set master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+  if {$master eq "NULL" || ![$inst swapMaster $master]} {
+    error "OCC clock gate $name could not take ICGx4_ASAP7_75t_SL"
+  }
+  puts "Floorplan: $name is an ICGx4_ASAP7_75t_SL"
+}
 source $::env(FLOW_DIR)/outline.tcl
 
 set width $::outline(width)

@@ -28,7 +28,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/rxeq_slice/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/rxeq_slice/$(FLOW_VARIANT)
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: synth floorplan place cts_trial check-floorplan
+.PHONY: synth floorplan place cts_trial route finish check-floorplan
 
 synth:
 	$(ORFS) synth
@@ -38,6 +38,13 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+route:
+	$(ORFS) route
+
+# Routed database, final report, netlist and GDS
+finish:
+	$(ORFS) finish
 
 # A trial clock tree on the placed design, measured against the insertion and
 # skew limits

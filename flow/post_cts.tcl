@@ -86,16 +86,16 @@ foreach entry $::sram_clock_pins {
 
   set leaf_buffer [driver_instance $best]
   set parent [[$leaf_buffer findITerm A] getNet]
-  set name "sram_clock_[incr count]"
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-  set net [odb::dbNet_create $block $name]
+  incr count
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_$count]
+  set net [odb::dbNet_create $block sram_clock_$count]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts "Clock tree: $inst_name/[$mterm getName] on $name, beside [$leaf_buffer getName] on [$parent getName]"
+  puts "Clock tree: $inst_name/[$mterm getName] on sram_clock_$count, beside [$leaf_buffer getName] on [$parent getName]"
 }
 global_connect
 
@@ -132,7 +132,7 @@ for {set stage 1} {$stage <= 20} {incr stage} {
   if {$gap < 15} {
     break
   }
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net $cfg_root -buffer_name cfg_clock_delay_$stage \
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net $cfg_root -buffer_name cfg_clock_delay_buffer_$stage \
     -net_name cfg_clock_delay_$stage -location [lmap value $mux_location {expr {$value / double([$block getDbUnitsPerMicron])}}]
   estimate_parasitics -placement
 }

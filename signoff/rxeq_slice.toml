@@ -4,10 +4,13 @@ design = "design.json"
 # cfg_clk is the PLL's divide-by-two of dsp_clk, rising edges aligned
 related_clocks = [["dsp_clk", "cfg_clk"]]
 
+[vars]
+results = "build/flow/results/asap7/rxeq_slice/base"
+
 [files]
-synth = "build/flow/results/asap7/rxeq_slice/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rxeq_slice/base/6_final.odb"
-gds = "build/flow/results/asap7/rxeq_slice/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"
@@ -20,6 +23,18 @@ model = ["tb/models/fakeram_32x46.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
+
+# Scan chains are stitched after global placement (flow/scan_stitch.tcl)
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement, after synthesis, so scan_in and scan_out are joined to the flops only in the layout"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches hold a chain's data for half a cycle where it passes from one clock domain to the next"
 
 [[mode]]
 name = "func"
