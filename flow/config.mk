@@ -67,6 +67,10 @@ export MIN_CLK_ROUTING_LAYER = M5
 export TNS_END_PERCENT   = 100
 export SETUP_SLACK_MARGIN ?= 0
 export HOLD_SLACK_MARGIN ?= 10
+
+# Repair holds slews 20% inside Liberty's 320 ps. The trial route's scan_en
+# branches came out at 317 ps at SS, which sign-off read as 342 ps at FF.
+export SLEW_MARGIN    ?= 20
 export SKIP_REPORT_METRICS ?= 1
 
 # Clock tree

@@ -292,6 +292,7 @@ foreach inst $gates {
 
 # Stitch, with a lock-up latch where the clock domain changes
 set lockup_count 0
+set port_buffers 0
 set chain_lines {}
 for {set index 0} {$index < $scan::chain_count} {incr index} {
   set net [scan::port_load_net $block "scan_in\[$index\]"]
@@ -351,7 +352,26 @@ for {set index 0} {$index < $scan::chain_count} {incr index} {
     set target [$driver_inst findITerm A]
     set port_net [$target getNet]
   }
+
+  # A port that the RTL ties low gets no port buffer, so the chain's end gets
+  # one beside the pin. Sign-off wants a buffer between every port and logic,
+  # so the port's buffer is kept from the repair steps' buffer removal.
+  if {$target eq $bterm} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$index]
+    set port_net [odb::dbNet_create $block scan_out_port_$index]
+    scan::reconnect $bterm $port_net
+    [$buffer findITerm Y] connect $port_net
+    set target [$buffer findITerm A]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set core_box [$block getCoreArea]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core_box xMin]), [$core_box xMax])}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin]), [$core_box yMax])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+  }
   scan::reconnect $target $net
+  [$target getInst] setDoNotTouch 1
   lappend chain_lines [join $line " "]
 }
 
@@ -412,6 +432,7 @@ foreach inst $scan_flops {
     incr gated
   }
 }
+puts "scan: $port_buffers scan_out port buffers"
 puts "scan: $lockup_count lock-up latches, $gated scan flops behind clock gates, $gates_reconnected gates moved to scan_en"
 puts "scan: [llength $excluded] flops left out of the chains"
 foreach entry $excluded {
