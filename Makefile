@@ -40,9 +40,12 @@ own-checks:
 	  $(OPENROAD_EXE) -exit -no_splash -threads $(FLOW_CORES) scripts/clock_insertion.tcl || status=1; \
 	CAPTURE_DB=$(FINAL_ODB) CAPTURE_SPEF=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD_EXE) -exit -no_splash -threads $(FLOW_CORES) scripts/capture_timing.tcl || status=1; \
+	LAYOUT_ODB=$(FINAL_ODB) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD_EXE) -exit -no_splash -threads $(FLOW_CORES) scripts/check_layout.tcl || status=1; \
 	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift_sim.sh $(FINAL_NETLIST) $(FLOW_RESULTS)/scan_chains.txt || status=1; \
 	FLOW_HOME=$(FLOW_HOME) bash scripts/occ_sim.sh $(FINAL_NETLIST) || status=1; \
 	bash scripts/xcheck_sim.sh || status=1; \
+	FLOW_HOME=$(FLOW_HOME) bash scripts/xcheck_sim.sh $(FINAL_NETLIST) || status=1; \
 	test $$status = 0 && echo "OWN CHECKS PASS" || echo "OWN CHECKS FAIL"; \
 	exit $$status
 

@@ -1,7 +1,9 @@
-# Capture-mode timing of the fast domains: CAPTURE_DB=FILE.odb openroad -exit scripts/capture_timing.tcl
+# Capture-mode timing of the fast domains at SS and FF
+# usage: [CAPTURE_DB=6_final.odb] [CAPTURE_SPEF=6_final.spef] openroad -exit -threads 4 scripts/capture_timing.tcl
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 cd $root
+source scripts/check_layout_parasitics.tcl
 
 proc fail {message} {
   puts "CAPTURE TIMING FAIL ($message)"
@@ -17,47 +19,28 @@ proc setting {name default} {
 
 if {[catch {
 
-# Inputs: a database (newest under build/flow/results by default) or a netlist, and a SPEF
-# A database without a SPEF gets parasitics estimated from its placement.
-set database [setting CAPTURE_DB ""]
-set netlist [setting CAPTURE_NETLIST ""]
-set spef [setting CAPTURE_SPEF ""]
+# Inputs: the routed database and its SPEF. A placed database with its tree
+# gets parasitics estimated from placement instead.
+set database [setting CAPTURE_DB build/flow/results/asap7/rxeq_slice/base/6_final.odb]
+set spef [spef_for $database CAPTURE_SPEF]
 set corners [setting CAPTURE_CORNERS "SS FF"]
 set out [setting CAPTURE_OUT build/checks/capture]
+set worst_count [setting CAPTURE_WORST 5]
 set sdc constraints/capture.sdc
-set top rxeq_slice
-
-if {$database eq "" && $netlist eq ""} {
-  set found {}
-  foreach candidate [glob -nocomplain build/flow/results/asap7/$top/*/*.odb] {
-    if {![string match *-failed.odb $candidate]} {
-      lappend found [list [file mtime $candidate] $candidate]
-    }
-  }
-  if {![llength $found]} {
-    fail "no database under build/flow/results"
-  }
-  set database [lindex [lsort -integer -index 0 $found] end 1]
-}
-foreach file [list $database $netlist $spef $sdc] {
-  if {$file ne "" && ![file exists $file]} {
+foreach file [list $database $sdc] {
+  if {![file isfile $file]} {
     fail "missing file $file"
   }
-}
-if {$database ne "" && [info commands read_db] eq ""} {
-  fail "a database needs openroad"
 }
 file mkdir $out
 file delete {*}[glob -nocomplain $out/*.rpt]
 set report [open $out/capture_timing.rpt w]
-puts "CAPTURE design: [expr {$database ne "" ? $database : $netlist}]"
+puts "CAPTURE design: $database"
 
 # Liberty for each corner, the macros' typical views serving both
-if {[info commands suppress_message] ne ""} {
-  suppress_message STA 1212
-}
+suppress_message STA 1212
 define_corners {*}$corners
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach corner $corners {
   foreach vt {RVT LVT SLVT} {
     foreach file [list \
@@ -66,55 +49,41 @@ foreach corner $corners {
         asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
         asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
         asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib] {
-      if {![file exists $lib_dir/$file]} {
-        fail "missing file $lib_dir/$file"
+      if {![file exists $library_dir/$file]} {
+        fail "missing file $library_dir/$file"
       }
-      read_liberty -corner $corner $lib_dir/$file
+      read_liberty -corner $corner $library_dir/$file
     }
   }
   foreach macro {fakeregfile_32x46 fakeram_32x46 fakeram7_256x32} {
-    read_liberty -corner $corner $lib_dir/$macro.lib
+    read_liberty -corner $corner $library_dir/$macro.lib
   }
 }
 
-# Design and parasitics
-proc placed {} {
-  set cells 0
-  set unplaced 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE"} {
-      incr cells
-      if {![$inst isPlaced]} {
-        incr unplaced
-      }
-    }
-  }
-  return [expr {$cells > 0 && $unplaced == 0}]
-}
-
-if {$database ne ""} {
-  read_db $database
-} else {
-  read_verilog $netlist
-  link_design $top
-}
-if {$spef ne ""} {
+# Design and parasitics, one read of the SPEF for each corner
+read_db $database
+set problems {}
+if {[file isfile $spef]} {
   foreach corner $corners {
-    read_spef -corner $corner $spef
+    lappend problems {*}[logged_problems {read_spef -corner $corner $spef}]
   }
   set parasitics "SPEF $spef"
-} elseif {$database ne "" && [placed]} {
+} elseif {[info exists ::env(CAPTURE_SPEF)] || [routed_database]} {
+  fail "missing file $spef, the routed database's SPEF"
+} else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement"
-} else {
-  set parasitics ""
 }
 
-# Clocks are ideal until the tree is built, which is told by its buffers unless CAPTURE_PROPAGATED says
-set ::clock_tree_built [setting CAPTURE_PROPAGATED [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]]
-read_sdc $sdc
-puts "CAPTURE parasitics: [expr {$parasitics eq "" ? "none" : $parasitics}], clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
+set ::clock_tree_built 1
+lappend problems {*}[logged_problems {read_sdc $sdc}]
+if {[file isfile $spef]} {
+  foreach driver [unannotated_drivers] {
+    lappend problems $driver
+  }
+}
+puts "CAPTURE parasitics: $parasitics, clocks propagated"
 
 # Every register must see a clock, and scan_clk should reach none of the fast domains
 set unclocked {}
@@ -137,36 +106,37 @@ foreach pin [all_registers -clock_pins] {
 puts "CAPTURE register clock pins on dsp_clk $registers(dsp_clk), in_clk $registers(in_clk),\
       scan_clk $registers(scan_clk), on a fast clock and scan_clk together $shared"
 
-# Paths within each fast clock
-set problems {}
+# Paths within each fast clock, the worst one to every endpoint
 set occ_rows {}
+set worst_rows {}
 foreach corner $corners {
   foreach clock {dsp_clk in_clk} {
     set line "CAPTURE $corner $clock"
     foreach {check delay} {setup max hold min} {
-      set count 0
+      set rows {}
       set failing 0
-      set worst ""
       set occ_count 0
       foreach path_end [find_timing_paths -from [get_clocks $clock] -to [get_clocks $clock] -corner $corner \
                           -path_delay $delay -group_path_count 100000000 -endpoint_path_count 1] {
         set slack [get_property $path_end slack]
         set endpoint [get_full_name [$path_end pin]]
         set startpoint [get_full_name [get_property $path_end startpoint]]
-        incr count
+        lappend rows [list $slack $startpoint $endpoint]
         if {$slack < 0} {
           incr failing
-        }
-        if {$worst eq "" || $slack < $worst} {
-          set worst $slack
         }
         if {[string match u_occ_* $endpoint] || [string match u_occ_* $startpoint]} {
           incr occ_count
           lappend occ_rows [format "%-3s %-8s %-5s %8.1f  %s -> %s" $corner $clock $check $slack $startpoint $endpoint]
         }
       }
-      append line [format " | %s: %d paths, worst %s ps, %d failing, %d of the OCC" $check $count \
-                     [expr {$count ? [format %.1f $worst] : "-"}] $failing $occ_count]
+      set rows [lsort -real -index 0 $rows]
+      set count [llength $rows]
+      append line [format " | %s: %d endpoints, worst %s ps, %d failing, %d of the OCC" $check $count \
+                     [expr {$count ? [format %.1f [lindex $rows 0 0]] : "-"}] $failing $occ_count]
+      foreach row [lrange $rows 0 [expr {$worst_count - 1}]] {
+        lappend worst_rows [format "%-3s %-8s %-5s %8.1f  %s -> %s" $corner $clock $check {*}$row]
+      }
       if {!$count} {
         lappend problems "no $check paths within $clock at $corner"
       } elseif {$failing} {
@@ -176,17 +146,23 @@ foreach corner $corners {
         lappend problems "no $check paths of the $clock OCC at $corner"
       }
       report_checks -from [get_clocks $clock] -to [get_clocks $clock] -corner $corner -path_delay $delay \
-        -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/worst_${corner}_${clock}_${check}.rpt
+        -group_path_count $worst_count -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+        > $out/worst_${corner}_${clock}_${check}.rpt
     }
     puts $line
     puts $report $line
   }
 }
 
-puts "CAPTURE OCC paths (corner, clock, check, slack in ps, startpoint -> endpoint):"
+puts "CAPTURE worst endpoints (corner, clock, check, slack in ps, startpoint -> endpoint):"
+puts $report "Worst endpoints"
+foreach row $worst_rows {
+  puts "  $row"
+  puts $report $row
+}
+puts "CAPTURE OCC paths: [llength $occ_rows], in $out/capture_timing.rpt"
 puts $report "OCC paths"
 foreach row $occ_rows {
-  puts "  $row"
   puts $report $row
 }
 close $report
@@ -197,12 +173,12 @@ if {[llength $unclocked]} {
 if {$shared} {
   lappend problems "$shared fast-domain register clock pins see scan_clk too"
 }
-if {$parasitics eq ""} {
-  lappend problems "no parasitics: the database is not placed and no SPEF was given"
-}
 if {[llength $problems]} {
-  foreach problem $problems {
+  foreach problem [lrange $problems 0 19] {
     puts "CAPTURE problem: $problem"
+  }
+  if {[llength $problems] > 20} {
+    puts "CAPTURE problem: [expr {[llength $problems] - 20}] more"
   }
   fail "[llength $problems] problems"
 }

@@ -1,13 +1,9 @@
 # Clock insertion delay and skew of rxeq_slice at SS, in functional mode
-# usage: CLOCK_ODB=4_cts.odb [CLOCK_SPEF=6_final.spef] openroad -exit scripts/clock_insertion.tcl
+# usage: [CLOCK_ODB=6_final.odb] [CLOCK_SPEF=6_final.spef] openroad -exit -threads 4 scripts/clock_insertion.tcl
 
-set insertion_max 350.0
-set skew_max 80.0
-
-# The OCC state machines run on the free-running port clock, ahead of the
-# OCC's gate and mux, and exchange data with no register of the domain. They
-# are reported apart and held to neither limit.
-set free_running {u_occ_*}
+set root [file dirname [file dirname [file normalize [info script]]]]
+cd $root
+source scripts/check_layout_parasitics.tcl
 
 proc abort {text} {
   puts "FAIL $text"
@@ -15,35 +11,77 @@ proc abort {text} {
   exit 1
 }
 
-if {![info exists ::env(CLOCK_ODB)] || ![file isfile $::env(CLOCK_ODB)]} {
-  abort "input: CLOCK_ODB does not name a file"
+# Limits, which the environment may only tighten
+proc limit {variable specified} {
+  if {![info exists ::env($variable)]} {
+    return $specified
+  }
+  set value $::env($variable)
+  if {![string is double -strict $value] || $value > $specified} {
+    abort "limit: $variable=$value is no number at most the specification's $specified"
+  }
+  return $value
 }
-if {[info exists ::env(CLOCK_SPEF)] && ![file isfile $::env(CLOCK_SPEF)]} {
-  abort "input: CLOCK_SPEF does not name a file"
+set insertion_max [limit CLOCK_INSERTION_MAX_PS 350.0]
+set skew_max [limit CLOCK_SKEW_MAX_PS 80.0]
+
+# The OCC state machines run on the free-running port clock, ahead of the
+# OCC's gate and mux, and exchange data with no register of the domain. They
+# are reported apart and held to neither limit.
+set free_running {u_occ_*}
+
+if {[catch {
+
+# Inputs: the routed database and its SPEF. A placed database (a trial tree)
+# gets parasitics estimated from placement instead.
+set database build/flow/results/asap7/rxeq_slice/base/6_final.odb
+if {[info exists ::env(CLOCK_ODB)]} {
+  set database $::env(CLOCK_ODB)
 }
+if {![file isfile $database]} {
+  abort "input: no database $database"
+}
+set spef [spef_for $database CLOCK_SPEF]
 
 # Slow corner only
-set platform $::env(FLOW_HOME)/platforms/asap7
-foreach vt {LVT RVT SLVT} {
-  foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*] {
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+suppress_message STA 1212
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    set library [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    if {[llength $library] != 1} {
+      abort "input: [llength $library] SS libraries for $group $vt"
+    }
     read_liberty $library
   }
 }
 foreach macro {fakeregfile_32x46 fakeram_32x46 fakeram7_256x32} {
-  read_liberty $platform/lib/NLDM/$macro.lib
+  read_liberty $library_dir/$macro.lib
 }
-read_db $::env(CLOCK_ODB)
+read_db $database
+puts "CLOCKS design: $database"
 
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-if {[info exists ::env(CLOCK_SPEF)]} {
-  read_spef $::env(CLOCK_SPEF)
+set problems {}
+if {[file isfile $spef]} {
+  lappend problems {*}[logged_problems {read_spef $spef}]
+  puts "CLOCKS parasitics: $spef"
+} elseif {[info exists ::env(CLOCK_SPEF)] || [routed_database]} {
+  abort "input: no SPEF $spef for the routed database"
 } else {
   # The tree is routed from M5 up, as the flow estimates it
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
+  puts "CLOCKS parasitics: estimated from placement"
+}
+
+set ::clock_tree_built 1
+lappend problems {*}[logged_problems {read_sdc constraints/func.sdc}]
+set_propagated_clock [all_clocks]
+if {[file isfile $spef]} {
+  foreach driver [unannotated_drivers] {
+    lappend problems $driver
+  }
 }
 
 # Insertion at each clock pin: the midpoint of the early and late arrivals of
@@ -59,7 +97,11 @@ proc insertion {pin} {
 
 set sinks {}
 set srams [get_cells -quiet -filter "ref_name =~ fake*" *]
-foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -of_objects $srams -filter "is_clock==1"]] {
+set sram_pins [get_pins -quiet -of_objects $srams -filter "is_clock==1"]
+if {[llength $srams] != 9 || [llength $sram_pins] != 15} {
+  abort "[llength $srams] SRAMs with [llength $sram_pins] clock pins, where the design has 9 with 15"
+}
+foreach pin [concat [all_registers -clock_pins] $sram_pins] {
   set name [get_full_name $pin]
   if {[dict exists $sinks $name]} {
     continue
@@ -111,6 +153,19 @@ foreach group [lsort [dict keys $groups]] {
     puts "FAIL skew $group: [format %.1f $skew] ps over $skew_max ps"
     incr failures
   }
+}
+
+# Unread input fails the check after the figures, which it may have skewed
+foreach problem [lrange $problems 0 9] {
+  puts "FAIL input: $problem"
+}
+if {[llength $problems] > 10} {
+  puts "FAIL input: [expr {[llength $problems] - 10}] more"
+}
+incr failures [llength $problems]
+
+} message]} {
+  abort "error: $message"
 }
 
 if {$failures} {

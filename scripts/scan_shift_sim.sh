@@ -1,15 +1,29 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a placed or final netlist through every chain.
-# Usage: scripts/scan_shift_sim.sh [NETLIST.v|DATABASE.odb] [scan_chains.txt]
+# Usage: scripts/scan_shift_sim.sh [--break CHAIN] [NETLIST.v|DATABASE.odb] [scan_chains.txt]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 results=build/flow/results/asap7/rxeq_slice/base
-netlist=${1:-$results/6_final.v}
-chains=${2:-$(dirname "$netlist")/scan_chains.txt}
-work=${SCAN_SIM_DIR:-build/scan/sim}
+broken_chain=""
+positional=()
+while [[ $# -gt 0 ]]; do
+  case $1 in
+    --break)
+      [[ ${2:-} =~ ^[0-9]+$ ]] || { echo "SCAN FAIL: --break needs a chain number"; exit 1; }
+      broken_chain=$2
+      shift 2
+      ;;
+    -*) echo "SCAN FAIL: unknown option $1"; exit 1 ;;
+    *) positional+=("$1"); shift ;;
+  esac
+done
+[[ ${#positional[@]} -le 2 ]] || { echo "SCAN FAIL: too many arguments"; exit 1; }
+netlist=${positional[0]:-$results/6_final.v}
+chains=${positional[1]:-$(dirname "$netlist")/scan_chains.txt}
+work=${SCAN_SIM_DIR:-build/checks/scan}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 models=(tb/models/fakeregfile_32x46.v tb/models/fakeram_32x46.v tb/models/fakeram7_256x32.v)
 bench=tests/scan/scan_shift_tb.sv
@@ -18,9 +32,10 @@ fail() {
   echo "SCAN FAIL: $*"
   exit 1
 }
+trap 'echo "SCAN FAIL: command at line $LINENO of $0 failed"' ERR
 
 # Inputs and tools
-for file in "$netlist" "$chains" "$bench" "${models[@]}"; do
+for file in "$netlist" "$chains" "$bench" tests/scan/prepare_netlist.sh "${models[@]}"; do
   [[ -f $file ]] || fail "missing $file"
 done
 kit_files=()
@@ -32,86 +47,13 @@ done
 for tool in iverilog vvp; do
   command -v $tool >/dev/null || fail "missing tool $tool"
 done
+[[ $(realpath "$netlist") != $(realpath -m "$work")/* ]] || fail "$netlist lies in $work, which is emptied first"
 rm -rf "$work"
 mkdir -p "$work"
 
-# Netlist from a database
-if [[ $netlist == *.odb ]]; then
-  command -v openroad >/dev/null || fail "missing tool openroad"
-  cat >"$work/write_netlist.tcl" <<EOF
-read_db $netlist
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [\$lib getMasters] {
-    set signal 0
-    foreach mterm [\$master getMTerms] {
-      if {[\$mterm getSigType] ni {POWER GROUND}} {
-        set signal 1
-      }
-    }
-    if {!\$signal} {
-      lappend physical [\$master getName]
-    }
-  }
-}
-write_verilog -remove_cells \$physical $work/netlist.v
-EOF
-  openroad -exit -no_init -no_splash -threads 4 "$work/write_netlist.tcl" >"$work/write_netlist.log" 2>&1 ||
-    fail "openroad could not write the netlist (see $work/write_netlist.log)"
-  netlist=$work/netlist.v
-  [[ -s $netlist ]] || fail "openroad wrote no netlist (see $work/write_netlist.log)"
-fi
-
-# Cells of every Vt map to the RVT models. Every flop gets 10 ps of
-# clock-to-output delay, because in a zero-delay run a flop on a deeper clock
-# branch can take its neighbour's new value on the same edge.
-awk '
-  /^ [A-Za-z][A-Za-z0-9_]* / && $1 ~ /_ASAP7_75t_(R|L|SL)$/ {
-    base = $1
-    sub(/_ASAP7_75t_(R|L|SL)$/, "", base)
-    cell = base "_ASAP7_75t_R"
-    if (base ~ /^(DFF|SDF)/) {
-      cell = cell "_delayed"
-      print base >> "'"$work"'/flops.txt"
-    }
-    sub(/^ [A-Za-z0-9_]+ /, " " cell " ")
-  }
-  { print }
-' "$netlist" >"$work/netlist_sim.v"
-touch "$work/flops.txt"
-sort -u -o "$work/flops.txt" "$work/flops.txt"
-
-seq_file=${kit_files[3]}
-{
-  echo '`timescale 1ns/1ps'
-  while read -r base; do
-    awk -v name="${base}_ASAP7_75t_R" '
-      $1 == "module" && $2 == name { found = 1; next }
-      found && $1 == "output" { outputs = $0; next }
-      found && $1 == "input" { inputs = $0; exit }
-      END {
-        if (!found || outputs == "" || inputs == "") { exit 1 }
-        gsub(/[;,]/, " ", outputs)
-        gsub(/[;,]/, " ", inputs)
-        split(outputs, out_list)
-        split(inputs, in_list)
-        output = out_list[2]
-        printf "module %s_delayed (%s", name, output
-        for (i = 2; i in in_list; i++) printf ", %s", in_list[i]
-        printf ");\n  output %s;\n  input", output
-        for (i = 2; i in in_list; i++) printf "%s %s", (i > 2 ? "," : ""), in_list[i]
-        printf ";\n  wire cell_output;\n  %s kit_cell (.%s(cell_output)", name, output
-        for (i = 2; i in in_list; i++) printf ", .%s(%s)", in_list[i], in_list[i]
-        printf ");\n  assign #0.01 %s = cell_output;\nendmodule\n", output
-      }
-    ' "$seq_file" || fail "no model for ${base}_ASAP7_75t_R in $seq_file"
-  done <"$work/flops.txt"
-} >"$work/flops_delayed.v"
-
-# Every macro needs a model
-for macro in $(awk '/^ [A-Za-z][A-Za-z0-9_]* / && $1 !~ /_ASAP7_75t_/ && $1 != "assign" && $1 != "wire" && $1 != "input" && $1 != "output" { print $1 }' "$netlist" | sort -u); do
-  grep -q "^module $macro\b" "${models[@]}" || fail "no model for $macro"
-done
+# Simulation copy of the netlist, written from the database if one is given
+bash tests/scan/prepare_netlist.sh "$netlist" "$work" 2>"$work/prepare.log" ||
+  fail "netlist copy: $(tail -n 1 "$work/prepare.log") (see $work/prepare.log)"
 
 # Lengths and inversions from the chain order, one SDFH (inverting) per flop
 awk '
@@ -127,12 +69,69 @@ awk '
   }
 ' "$chains" >"$work/chains.hex" || fail "$chains does not list chains 0 to 23 with their lengths"
 
+awk '
+  $1 ~ /^SDFH/ { flops++ }
+  $1 ~ /^ICG/ { gates++ }
+  $1 ~ /^DLL/ && $2 ~ /^scan_lockup_/ { latches++ }
+  END { printf "netlist: %d scan flops, %d clock gates, %d lock-up latches\n", flops, gates, latches }
+' "$work/netlist_sim.v"
+
+# Bad input on request: the middle flop of one chain is bypassed, so that
+# chain comes out one flop and one inversion short
+if [[ -n $broken_chain ]]; then
+  awk -v chain="$broken_chain" -v chains="$chains" '
+    FNR == 1 && NR == 1 {
+      while ((getline line < chains) > 0) {
+        count = split(line, fields, " ")
+        if (fields[1] == chain && line !~ /^#/) {
+          middle = int(fields[2] / 2) + 2
+          skipped = fields[middle]
+          receiver = fields[middle + 1]
+        }
+      }
+      if (receiver == "") { exit 1 }
+      sub(/^[a-z]+:/, "", skipped)
+      sub(/^[a-z]+:/, "", receiver)
+      gsub(/\\/, "", skipped)
+      gsub(/\\/, "", receiver)
+    }
+    /^ [A-Za-z0-9_]+ [^ ]/ {
+      name = $2
+      sub(/^\\/, "", name)
+      current = name
+    }
+    FNR == NR {
+      if (current == skipped && match($0, /\.SI\([^)]*\)/)) {
+        input = substr($0, RSTART, RLENGTH)
+      }
+      next
+    }
+    current == receiver && input != "" && match($0, /\.SI\([^)]*\)/) {
+      $0 = substr($0, 1, RSTART - 1) input substr($0, RSTART + RLENGTH)
+      done = 1
+    }
+    { print }
+    END { if (!done) exit 1 }
+  ' "$work/netlist_sim.v" "$work/netlist_sim.v" >"$work/netlist_broken.v" ||
+    fail "could not bypass a flop of chain $broken_chain"
+  mv "$work/netlist_broken.v" "$work/netlist_sim.v"
+  echo "note: chain $broken_chain has its middle flop bypassed, so this run must fail"
+fi
+
 # Build and run
 iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb \
   "$bench" "$work/netlist_sim.v" "$work/flops_delayed.v" "${kit_files[@]}" "${models[@]}" \
   >"$work/compile.log" 2>&1 || fail "compile failed (see $work/compile.log)"
 status=0
-timeout 300 vvp -n "$work/scan_shift.vvp" +chains="$work/chains.hex" >"$work/sim.log" 2>&1 || status=$?
-cat "$work/sim.log"
+timeout 600 vvp -n "$work/scan_shift.vvp" +chains="$work/chains.hex" >"$work/sim.log" 2>&1 || status=$?
+grep -v -e '\$finish called' -e '^SCAN PASS' -e '^SCAN FAIL' "$work/sim.log" || true
+[[ $status -ne 124 ]] || fail "simulation timed out after 600 s"
 [[ $status -eq 0 ]] || fail "simulator exit code $status"
-grep -q '^SCAN PASS' "$work/sim.log" && ! grep -q 'SCAN FAIL' "$work/sim.log" || fail "see $work/sim.log"
+
+# Every line of the log must be one that the testbench writes
+unknown=$(grep -v -E '^(chain +[0-9]+: |SCAN PASS: |SCAN FAIL: |.*: \$finish called at )' "$work/sim.log" | head -n 1 || true)
+[[ -z $unknown ]] || fail "unexpected line in $work/sim.log: $unknown"
+verdict=$(grep -m 1 '^SCAN FAIL: ' "$work/sim.log" | sed 's/^SCAN FAIL: //' || true)
+[[ -z $verdict ]] || fail "$verdict (see $work/sim.log)"
+[[ $(grep -c -E '^chain +[0-9]+: [0-9]+ flops.*, pass$' "$work/sim.log") -eq 24 ]] || fail "not every chain passed (see $work/sim.log)"
+grep '^SCAN PASS' "$work/sim.log" || fail "no verdict (see $work/sim.log)"

@@ -179,7 +179,7 @@ module scan_shift_tb;
                  sent[chain][mismatch - chain_data[chain] + 1] ^ chain_data[CHAINS + chain][0]);
         for (guess = 1; guess <= longest + EXTRA / 2; guess = guess + 1) begin
           if (first_mismatch(chain, guess, 0) < 0 || first_mismatch(chain, guess, 1) < 0) begin
-            $display("chain %2d: behaves like %0d flops with %s inversions", chain, guess,
+            $display("chain %2d: behaves like %0d flops with %0s inversions", chain, guess,
                      first_mismatch(chain, guess, 0) < 0 ? "even" : "odd");
           end
         end

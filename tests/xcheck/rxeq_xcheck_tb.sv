@@ -52,6 +52,8 @@ module rxeq_xcheck_tb;
   rxeq_xcheck_registers registers ();
 
   integer seed = 1;
+  bit netlist = 0;
+  string break_rule = "";
   int errors = 0;
   int timeouts = 0;
   bit checking = 0;
@@ -113,7 +115,7 @@ module rxeq_xcheck_tb;
         unknown_output("dec_valid", dec_valid);
       if ($isunknown(dec_last))
         unknown_output("dec_last", dec_last);
-      if ($isunknown(scan_out))
+      if (!netlist && $isunknown(scan_out))
         unknown_output("scan_out", scan_out);
     end
     if (dec_valid === 1'b1)
@@ -243,6 +245,8 @@ module rxeq_xcheck_tb;
   endtask
 
   task automatic scan_registers(string when);
+    if (netlist)
+      return;
     registers.scan(1);
     $display("XCHECK %s: %0d control registers unknown, %0d data registers unknown",
              when, registers.control_unknown, registers.data_unknown);
@@ -256,8 +260,18 @@ module rxeq_xcheck_tb;
   initial begin
     if ($value$plusargs("seed=%d", seed))
       ;
-    $display("XCHECK bench: seed %0d, %0d control and %0d data registers, %0d memories", seed,
-             registers.CONTROL_REGISTERS, registers.DATA_REGISTERS, registers.MEMORIES);
+    netlist = $test$plusargs("netlist");
+    if ($value$plusargs("break=%s", break_rule))
+      $display("XCHECK bench: breaking rule %s on purpose", break_rule);
+    if (netlist)
+      $display("XCHECK bench: seed %0d, netlist, control outputs only", seed);
+    else
+      $display("XCHECK bench: seed %0d, %0d control and %0d data registers, %0d memories", seed,
+               registers.CONTROL_REGISTERS, registers.DATA_REGISTERS, registers.MEMORIES);
+
+    // +break=dsp_reset never asserts dsp_rst_n, so the dsp domain starts unknown and stays so
+    if (break_rule == "dsp_reset")
+      dsp_rst_n = 1;
 
     // Control outputs are checked from the first release on, control registers after each release
     // and at the end, and the data registers still unknown at the end are listed.
@@ -293,7 +307,7 @@ module rxeq_xcheck_tb;
       begin
         dsp_cycles(20 + random_below(20));
         #(random_time(DSP_PERIOD));
-        dsp_rst_n = 0;
+        dsp_rst_n = (break_rule == "dsp_reset");
         dsp_cycles(12);
         #(random_time(DSP_PERIOD));
         dsp_rst_n = 1;
@@ -348,8 +362,12 @@ module rxeq_xcheck_tb;
              samples, beats, decisions, axi_transfers);
     $display("XCHECK note: %0d samples with an unknown data output (dec_symbol, dec_reliability, cfg_bresp, cfg_rresp, cfg_rdata with rvalid)",
              unknown_data_samples);
-    $display("XCHECK note: %0d data registers unknown at the end (unknown bits/width):", registers.data_unknown);
-    registers.list_data();
+    if (netlist) begin
+      $display("XCHECK note: scan_out and the registers are not checked on a netlist");
+    end else begin
+      $display("XCHECK note: %0d data registers unknown at the end (unknown bits/width):", registers.data_unknown);
+      registers.list_data();
+    end
     errors += timeouts;
     if (errors == 0 && samples > 0)
       $display("XCHECK PASS");

@@ -1,0 +1,18 @@
+# Writes the logical netlist of a database, without fill, tap and decap cells
+read_db $::env(NETLIST_DATABASE)
+
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signal 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        set signal 1
+      }
+    }
+    if {!$signal} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(NETLIST_OUT)
