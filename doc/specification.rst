@@ -741,14 +741,14 @@ inset by 2.16 um on every edge.
 
 The plan sized the die from an estimate of 7,100 um2 (about 50,000 cells, and 1,100 um2 of macros
 made of six register files at 102.1 um2, two SRAMs at 68.1 um2 and the snapshot SRAM at 351.1 um2),
-which gave 156.4 x 97.8 um. The first synthesis replaced the estimate (run first_synthesis). Its
-cells with scan flops and the macros come to 10,974 um2, and with the tap cells they fill 54% of
-the L core at a die height of 126.09 um. The die is therefore 201.744 x 126.090 um (1.6:1), the
-notch is 70.6 x 50.4 um and the L core is 20,474 um2.
+which gave 156.4 x 97.8 um. The first synthesis replaced the estimate with 10,974 um2 and a die of
+201.744 x 126.090 um (run first_synthesis). After the IFFT and the filter were re-pipelined the
+placed design filled only 49.3% of that L core (run placement_ifft_pipelined).
 
-The cell count fell after the outline was derived, so the placed design fills only 49.3% of the L
-core (run placement_ifft_pipelined). The outline is derived again from the count at RTL freeze and
-locked then.
+The outline was derived again at RTL freeze. The frozen netlist with scan flops, tap cells and
+macros comes to 10,200.9 um2 at the floorplan, and 54% of the L core gives a die height of
+121.23 um. The die is therefore 193.968 x 121.230 um, a bounding box of 23,514.7 um2, with a
+67.9 x 48.6 um notch. The L die is 20,215.9 um2 and the L core 18,880 um2.
 
 Regions
 ~~~~~~~

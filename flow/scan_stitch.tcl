@@ -355,7 +355,8 @@ for {set index 0} {$index < $scan::chain_count} {incr index} {
 
   # A port that the RTL ties low gets no port buffer, so the chain's end gets
   # one beside the pin. Sign-off wants a buffer between every port and logic,
-  # so the port's buffer is kept from the repair steps' buffer removal.
+  # so the port's buffer is kept from the repair steps' buffer removal. Its
+  # supplies are joined here, since global_connect skips a kept instance.
   if {$target eq $bterm} {
     set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$index]
     set port_net [odb::dbNet_create $block scan_out_port_$index]
@@ -368,6 +369,13 @@ for {set index 0} {$index < $scan::chain_count} {incr index} {
     set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin]), [$core_box yMax])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    foreach supply {VDD VSS} {
+      set supply_net [$block findNet $supply]
+      if {$supply_net eq "NULL"} {
+        error "scan: no supply net $supply for scan_out_buffer_$index"
+      }
+      [$buffer findITerm $supply] connect $supply_net
+    }
     incr port_buffers
   }
   scan::reconnect $target $net
