@@ -7,7 +7,7 @@ JOBS ?= 8
 
 .PHONY: all cases check test early signoff own-checks unit checks clean
 
-all: cases place
+all: cases finish eco views
 
 cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
@@ -24,15 +24,17 @@ early: place
 # Sign-off from a clean checkout: the flow to GDS, the sign-off command and
 # the project's own checks on the routed design. Every step runs, and the
 # target fails if any of them failed.
-signoff: finish
+signoff: finish eco
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D results=$(FINAL_RESULTS) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
-FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
-FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+# The routed design after the ECO round
+FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
+FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
+FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
 
 own-checks:
 	@status=0; \
@@ -42,7 +44,7 @@ own-checks:
 	  $(OPENROAD_EXE) -exit -no_splash -threads $(FLOW_CORES) scripts/capture_timing.tcl || status=1; \
 	LAYOUT_ODB=$(FINAL_ODB) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD_EXE) -exit -no_splash -threads $(FLOW_CORES) scripts/check_layout.tcl || status=1; \
-	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift_sim.sh $(FINAL_NETLIST) $(FLOW_RESULTS)/scan_chains.txt || status=1; \
+	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift_sim.sh $(FINAL_NETLIST) $(FINAL_RESULTS)/scan_chains.txt || status=1; \
 	FLOW_HOME=$(FLOW_HOME) bash scripts/occ_sim.sh $(FINAL_NETLIST) || status=1; \
 	bash scripts/xcheck_sim.sh || status=1; \
 	FLOW_HOME=$(FLOW_HOME) bash scripts/xcheck_sim.sh $(FINAL_NETLIST) || status=1; \
@@ -63,3 +65,8 @@ clean:
 	rm -rf build/*
 
 include flow/flow.mk
+include flow/eco.mk
+
+VIEWS_ODB = $(FINAL_ODB)
+VIEWS_GDS = $(FINAL_RESULTS)/6_final.gds
+include flow/views.mk

@@ -40,11 +40,11 @@ write_verilog -remove_cells $physical_only $out/rxeq_slice.v
 # write_abstract_lef obstructs the whole bounding box on every layer, notch
 # included, where the coefficient manager is placed. Each of those rectangles
 # is replaced by the die's own outline, an L-shaped polygon.
-write_abstract_lef -bloat_occupied_layers $out/rxeq_slice.lef
+write_abstract_lef -bloat_occupied_layers $out/rxeq_slice.abstract.lef
 set units [expr {double([$block getDefUnits])}]
 set die [$block getDieArea]
-set corners [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
-  string map {. \\.} [format %g [expr {$value / $units}]]
+set bounding_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+  expr {$value / $units}
 }]
 set points [[$block getDieAreaPolygon] getPoints]
 set outline {}
@@ -56,14 +56,23 @@ if {[lindex $outline 0] eq [lindex $outline end]} {
   set outline [lrange $outline 0 end-1]
 }
 
-set file [open $out/rxeq_slice.lef]
-set text [read $file]
+set file [open $out/rxeq_slice.abstract.lef]
+set lines [split [read $file] \n]
 close $file
-set count [regsub -all "RECT\\s+[join $corners {\s+}]\\s*;" $text "POLYGON [join $outline] ;" text]
+set count 0
+set lines [lmap line $lines {
+  if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x0 y0 x1 y1]
+      && [tcl::mathop::+ {*}[lmap a [list $x0 $y0 $x1 $y1] b $bounding_box {expr {abs($a - $b) < 0.0005}}]] == 4} {
+    incr count
+    set line "${indent}POLYGON [join $outline] ;"
+  }
+  set line
+}]
 if {!$count} {
   error "no obstruction of the whole die in the abstract"
 }
 set file [open $out/rxeq_slice.lef w]
-puts -nonewline $file $text
+puts -nonewline $file [join $lines \n]
 close $file
+file delete $out/rxeq_slice.abstract.lef
 puts "Abstract: $count obstructions drawn as the outline [join $outline]"

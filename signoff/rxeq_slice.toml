@@ -5,7 +5,7 @@ design = "design.json"
 related_clocks = [["dsp_clk", "cfg_clk"]]
 
 [vars]
-results = "build/flow/results/asap7/rxeq_slice/base"
+results = "build/flow/results/asap7/rxeq_slice/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

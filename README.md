@@ -66,12 +66,16 @@ committed.
 | command | what it does |
 |---|---|
 | `make check` | the test command, run by CI: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make signoff` | from a clean checkout, the flow to GDS, then `signoff run signoff/rxeq_slice.toml` and the project's own checks on the routed design |
+| `make` | the cases, the flow to GDS and the hand-off views in build/views/ |
+| `make views` | the hand-off views of the routed block: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC |
+| `make own-checks` | the project's own checks on the routed design (table below) |
 | `make test` | `signoff run signoff/rxeq_slice.toml --only lock,design,bench,coverage,mutants` |
 | `make cases` | regenerates tests/cases/ from the reference model |
-| `make place` | synthesis, floorplan and placement (ORFS with the hooks in flow/) |
+| `make place`, `make finish` | the flow through placement, or to the routed database and GDS (ORFS with the hooks in flow/) |
 | `make cts_trial` | a trial clock tree on the placed design and the insertion and skew report |
 | `make unit` | the units' own benches under tests/unit/ |
-| `make checks` | the project's own checks: OCC netlist simulation, four-state simulation |
+| `make checks` | the OCC netlist simulation and the four-state simulation on their default inputs |
 
 The test command is `make check`.
 
@@ -83,10 +87,11 @@ and each was seen to fail once on a bad input.
 
 | script | checks |
 |---|---|
-| scripts/check_floorplan.tcl | utilization over the L core, keep-outs, pin sides, macro places and orientation, routing layers, scan flops and clock gates on scan_en, chains once stitched |
+| scripts/check_floorplan.tcl | utilization over the L core, keep-outs, pin sides, macro places and orientation, routing layers, scan flops and clock gates on scan_en, chains once stitched, supplies |
+| scripts/check_layout.tcl | on the routed database: utilization over the L core, SLVT share (at most 32%), 24 chains within 10%, and no non-scan flop outside the OCCs and reset synchronizers |
 | scripts/check_chains.tcl | 24 chains within 10%, lock-up latches at domain changes, no chain ending on a synchronizer's first stage |
-| scripts/clock_insertion.tcl | insertion from each clock port through its OCC and skew per domain (350 ps and 80 ps) |
-| scripts/scan_shift_sim.sh | a shift through every chain of a placed or routed netlist |
-| scripts/occ_sim.sh | the OCC zero-delay netlist simulation (exact pulse counts, none while scan_en is high, no partial pulse) |
-| scripts/xcheck_sim.sh | a four-state Icarus run with no unknown control output after each reset |
-| scripts/capture_timing.tcl | capture-mode timing of every dsp_clk and in_clk path against the functional period |
+| scripts/clock_insertion.tcl | insertion from each clock port through its OCC and skew per domain (350 ps and 80 ps), on the routed database with its SPEF |
+| scripts/capture_timing.tcl | capture-mode timing of every dsp_clk and in_clk path against the functional period, at SS and FF with the SPEF |
+| scripts/scan_shift_sim.sh | a shift through every chain of the routed netlist |
+| scripts/occ_sim.sh | the OCC zero-delay simulation on the routed netlist's OCCs (exact pulse counts, none while scan_en is high, no partial pulse, entering and leaving test mode) |
+| scripts/xcheck_sim.sh | a four-state Icarus run with no unknown control output after each reset, on the RTL and on the routed netlist |
