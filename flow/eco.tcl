@@ -241,10 +241,14 @@ check_placement
 
 # Nets whose pins changed or moved lose their wires
 set touched {}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set moved [expr {![info exists before($name)]
     || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
+  if {$moved} {
+    lappend changed $inst
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} {
@@ -273,6 +277,35 @@ foreach bterm [$block getBTerms] {
     dict set touched [[$bterm getNet] getName] 1
   }
 }
+
+# Cells beside new and moved ones
+# A new neighbour can block the access points of an old pin, and the router
+# then stops with DRT-1231 on a net that kept its wire. The nets of every cell
+# within a micron in the same row are routed again as well.
+set rows {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [$block getDbUnitsPerMicron]
+set beside 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x_min x_max neighbour
+    if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} {
+      continue
+    }
+    foreach iterm [$neighbour getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] 1
+        incr beside
+      }
+    }
+  }
+}
+
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -281,7 +314,7 @@ foreach name [dict keys $touched] {
     incr destroyed
   }
 }
-puts "ECO: [dict size $touched] nets touched, $destroyed wires removed"
+puts "ECO: [dict size $touched] nets touched ($beside beside new or moved cells), $destroyed wires removed"
 
 # Reroute
 timed global_route -end_incremental

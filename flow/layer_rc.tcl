@@ -16,3 +16,9 @@ if {![llength [info commands ::rxeq_obstruction_destroy]]} {
     ::rxeq_obstruction_destroy $obstruction
   }
 }
+
+# The final report's pictures can stop at a clock tree dummy load (GUI-0111),
+# and the session then waits for ever, so they are left out.
+proc ::ord::openroad_gui_compiled {} {
+  return 0
+}

@@ -66,6 +66,14 @@ detailed routing.
      - 0
      - 0 (router)
      - 
+   * - `first_signoff <first_signoff.rst>`_
+     - GDS and sign-off (FAIL: grid, ir, slack, record)
+     - +6.3
+     - 0
+     - -2.2 (func, FF)
+     - 0
+     - 0 (router and DRC)
+     - 10,637 (9,537 cells + 1,100 macros)
    * - `bench <bench.rst>`_
      - RTL bench, mutants, coverage (all pass)
      - 
