@@ -155,6 +155,70 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -clock M5-M7
 set_routing_layers -signal M2-M7
 
+# Supplies and the written database
+# global_connect skips kept instances, such as the scan_out port buffers.
+proc write_result {} {
+  set block [ord::get_db_block]
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
+  }
+  global_connect
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  set floating 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr floating
+      }
+    }
+  }
+  if {$floating} {
+    error "$floating supply pins on no net after global_connect"
+  }
+
+  write_db $::output/6_1_fill.odb
+  write_sdc -no_timestamp $::output/6_1_fill.sdc
+}
+
+# Hold misses by threshold-voltage swaps
+# An LVT or SLVT register that launches a failing hold path becomes its RVT
+# twin. The twin has the same footprint and pins, so every wire stays, and
+# the database needs no routing at all if nothing else fails.
+set swaps {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  set start [get_cells -quiet -of_objects [get_property $path startpoint]]
+  if {$start eq ""} {
+    continue
+  }
+  set inst [$block findInst [get_full_name $start]]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $master -> base flavor]} {
+    continue
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+  if {$twin eq "NULL" || [lsearch -exact $swaps [$inst getName]] >= 0} {
+    continue
+  }
+  $inst swapMaster $twin
+  lappend swaps [$inst getName]
+  puts "ECO: [$inst getName] $master -> [$twin getName]"
+}
+set routing_needed [expr {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]
+  || [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || [llength [unbuffered_outputs]]}]
+puts [format "ECO: %d swaps, setup %.1f ps, hold %.1f ps, %s" [llength $swaps] \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+  [expr {$routing_needed ? "repair and routing follow" : "no routing change"}]]
+if {!$routing_needed} {
+  write_result
+  exit
+}
+
 # Open the routing
 # The fillers' masters are kept for the refill.
 set filler_masters {}
@@ -333,29 +397,5 @@ if {![design_is_routed]} {
 timed filler_placement $filler_masters
 check_placement
 
-# global_connect skips kept instances, such as the scan_out port buffers.
-set kept {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend kept $inst
-  }
-}
-global_connect
-foreach inst $kept {
-  $inst setDoNotTouch 1
-}
-set floating 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr floating
-    }
-  }
-}
-if {$floating} {
-  error "$floating supply pins on no net after global_connect"
-}
+write_result
 
-write_db $output/6_1_fill.odb
-write_sdc -no_timestamp $output/6_1_fill.sdc
