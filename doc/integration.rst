@@ -3,8 +3,8 @@ Integration notes
 
 ``rxeq_slice`` is a hard block that the chip places 32 times per wavelength, each copy beside the
 coefficient manager that it shares with three other slices. These notes give what the chip team
-needs to place, clock, reset, test and power it. The block is not signed off yet. Each figure below
-names the run that made it, and the signed-off run will replace it.
+needs to place, clock, reset, test and power it. The block is not signed off yet (its open items
+are in the README). Each figure below names the run that made it.
 
 Hand-off views
 --------------
@@ -20,14 +20,15 @@ Hand-off views
    * - LEF abstract
      - The L-shaped outline with the notch free, signal pins on their edges, M9 power straps as pins
    * - Liberty
-     - Timing models at SS, TT and FF, each written in a session with that corner alone, so that the
-       fast view keeps its own clock-to-output
+     - Timing models at SS and FF in functional mode, each written in a session with that corner
+       alone, so that the fast view keeps its own clock-to-output. They carry no OCV derate, and the
+       scan ports have no arcs, so shift and capture at the top need the netlist, SPEF and SDC
    * - Netlist
      - The scan-inserted final netlist
    * - SPEF
      - Parasitics of the final layout
    * - SDC
-     - One file each for func, shift and capture
+     - One file each for func, shift and capture, as read at SS
    * - OCC results
      - The zero-delay netlist simulation of both OCCs and the capture-mode timing report
 
@@ -37,18 +38,16 @@ Clocks
 dsp_clk (1,062.5 MHz) and cfg_clk (531.25 MHz) come from the chip PLL, cfg_clk as its divide-by-two.
 Their rising edges must be aligned at the block's pins, because the AXI slave and the register file
 are timed as one synchronous 2:1 system from those pins. Skew between the two pins eats directly
-into the slack of those paths. On the placed design with ideal clocks they have +289 ps (run
-placement_ifft_pipelined), and the signed-off run's report will give what is left. in_clk
+into the slack of those paths. in_clk
 (625 MHz) comes from the field-reconstruction block with the input stream and is asynchronous to
 both. scan_clk (100 MHz) comes from the tester. The PLL and in_clk must run in every mode and during
 reset.
 
 Each domain's insertion delay from its clock port, through the OCC where there is one, is at most
 350 ps at SS to match the neighbour slices, and its skew is at most 80 ps. The cfg_clk tree is
-balanced to the dsp_clk tree. A trial tree on the placed design (run trial_clock_tree) meets the
-skew in every domain (69 ps on dsp_clk) but not the insertion, which reaches 417 ps on dsp_clk and
-about 385 ps on the cfg_clk tree delayed to match it. The insertion limit is therefore open, and the
-routed run will give the final figures.
+balanced to the dsp_clk tree. On the routed block (run first_signoff) the insertion is 289 to
+359 ps on dsp_clk, 333 to 345 ps on cfg_clk and 217 to 240 ps on in_clk, with skews of 70, 12 and
+23 ps. dsp_clk misses the insertion limit by 9 ps, which is an open item.
 
 The AXI ports are timed against cfg_clk, so the coefficient manager must launch and capture them on
 cfg_clk (or its phase) at the boundary, not on dsp_clk.
@@ -160,4 +159,9 @@ The block's limit is a static drop of 3% per rail, counted from its M9 power pin
 the power of the workload run with 1.5 mW for each 32x46 macro and 2.5 mW for the snapshot SRAM
 (14.5 mW for the macros). The drop of the chip's grid down to those pins adds to it, so the chip's
 budget for that grid is its total budget less the block's 3%. The chip grid must join the block's
-M9 straps at their pitch and offset in the LEF. The block's total power is not measured yet.
+M9 straps at their pitch and offset in the LEF.
+
+The workload's power is 100.0 mW at TT (run first_signoff), of which 53.9 mW is the macros' as their
+Liberty views and the figures above give it. At that power the static drop inside the block is
+3.02% on VDD and 3.11% on VSS, at the FFT delay SRAM and at a coefficient SRAM, over the 3% limit
+(run eco_signoff). This is an open item.

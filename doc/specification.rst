@@ -754,7 +754,7 @@ Regions
 ~~~~~~~
 
 The regions were sized from the plan's unit estimates so that each would start near 54%. On the
-larger outline the placed cell area over each region's core is 40%, 48% and 40% (run
+first outline (201.7 x 126.1 um) the placed cell area over each region's core is 40%, 48% and 40% (run
 placement_ifft_pipelined). The IFFT, at 20,659 cells against the planned 12,500, spills into the
 south of the west region.
 
@@ -857,10 +857,15 @@ cross the macros' M4 supply pins, and M8 and M9 meshes whose M9 straps are the b
 
 The specification's limit is a static drop of 3% per rail. The sign-off drop analysis runs at the
 typical corner, 0.70 V, so the limit is 21 mV on each of VDD and VSS (18.9 mV at the SS supply). The
-macros draw 8 x 1.5 + 2.5 = 14.5 mW, and the logic's share comes from the workload run and is not
-measured yet. We plan the 21 mV as 12 mV in the rails and their vias up to M5, 5 mV in the M5 to M7
+macros draw 8 x 1.5 + 2.5 = 14.5 mW by that plan, and the logic's share comes from the workload run. We plan the 21 mV as 12 mV in the rails and their vias up to M5, 5 mV in the M5 to M7
 straps, 2 mV in the M8 and M9 mesh and 2 mV of margin. The figure counts from the M9 pins, so the
 chip's drop to those pins adds to it.
+
+The workload's power came to 100.0 mW (run eco_signoff), of which 53.9 mW is the macros' as their
+Liberty views and the specification's figures give it together. The drop is 3.02% on VDD and 3.11%
+on VSS, over the limit. The eight worst nodes are the macros' supply pins (17 to 21 mV), while the
+logic around them stays under 10 mV, so the grid over the SRAMs needs more straps and cuts above
+their M5 grid. This is an open item.
 
 Clock tree
 ~~~~~~~~~~
@@ -898,10 +903,12 @@ tree's mean insertion, so that the 2:1 paths between the AXI slave and the regis
 skew and hold repair does not pad them. SLVT is capped at 32% of cells, and the synthesized netlist
 has 25.9% (run placement_ifft_pipelined).
 
-A trial tree on the placed design (run trial_clock_tree, measured by
-``scripts/clock_insertion.tcl``) meets the skew limit in every domain but misses the insertion
-limit on dsp_clk by 67 ps. The cfg_clk tree, delayed to match, misses with it. What remains for the
-insertion budget is the wide-rule trunk with fewer, larger buffers, and a stronger OCC gate.
+The routed tree (run first_signoff, measured by ``scripts/clock_insertion.tcl`` with the extracted
+parasitics) meets the skew limit in every domain and misses the insertion limit on dsp_clk by 9 ps.
+Making the OCC gates ICGx4 cut the path ahead of the tree from about 297 ps to 141 ps (max arrival
+at the mux output, trial_clock_tree against the new tree at placement). What is left is the depth
+of the gated branches, to which the tree builder balances the register tree with delay buffers, and
+the SRAM clock buffers, which are the latest sinks.
 
 .. list-table::
    :header-rows: 1
@@ -911,14 +918,14 @@ insertion budget is the wide-rule trunk with fewer, larger buffers, and a strong
      - Insertion (ps)
      - Skew (ps)
    * - dsp_clk
-     - 348 to 417
-     - 69
+     - 289 to 359
+     - 70
    * - in_clk
-     - 223 to 250
-     - 26
+     - 217 to 240
+     - 23
    * - cfg_clk
-     - 375 to 385 (148 to 158 before the delay)
-     - 10
+     - 333 to 345
+     - 12
 
 Sizing
 ------
@@ -1023,7 +1030,8 @@ The bench results come from ``signoff run`` with ``--only lock,design,bench,cove
        input reaches: the real part of the filter's product peaks below its limit, and the inverse
        twiddles' inputs stay below 16,400 in magnitude.
 
-The project checks what the sign-off command does not measure with its own scripts.
+The project checks what the sign-off command does not measure with its own scripts. The results
+below are on the routed design of run eco_signoff.
 
 .. list-table::
    :header-rows: 1
@@ -1033,26 +1041,38 @@ The project checks what the sign-off command does not measure with its own scrip
      - Checks
      - Result
    * - ``scripts/occ_sim.sh``
-     - OCC zero-delay netlist simulation of the test section's rules
+     - OCC zero-delay simulation of the routed netlist's OCCs, to the test section's rules
      - Pass, 300 seeded sessions
    * - ``scripts/xcheck_sim.sh``
      - Four-state Icarus run, no unknown control output after each reset
-     - Pass
+     - Pass on the RTL. Fails on the routed netlist, where in_ready is unknown in one sample
+       because ``u_in_buffer/u_reader.ack`` has no reset
    * - ``scripts/scan_shift_sim.sh``
-     - A shift through every chain
-     - Pass on the stitched placed netlist, 24 chains of 305 to 306 flops, 4 lock-up latches
+     - A shift through every chain of the routed netlist
+     - Pass, 24 chains of 319 to 320 flops, 4 lock-up latches
    * - ``scripts/check_chains.tcl``
      - Chain count and balance, lock-up latches at domain changes, no chain ending on a
        synchronizer's first stage
-     - Pass on the same netlist
+     - Pass
    * - ``scripts/check_floorplan.tcl``
      - Utilization over the L core, keep-outs, macro places, pin sides, scan flops and clock gates
-       on scan_en (in CI)
-     - Pass on the placed database (run placement_ifft_pipelined)
+       on scan_en, supplies (in CI, on the placed database)
+     - Pass
+   * - ``scripts/check_layout.tcl``
+     - Utilization over the L core, SLVT share, chain balance and non-scan flops of the routed
+       database
+     - Pass, 56.8% of the L core, SLVT 21.4% of cells
    * - ``scripts/clock_insertion.tcl``
-     - Insertion and skew per domain
-     - On the trial tree (run trial_clock_tree) skew passes and the dsp_clk insertion fails, as
-       the clock tree section gives
+     - Insertion and skew per domain, with the SPEF
+     - Skew passes. dsp_clk insertion fails at 359 ps
    * - ``scripts/capture_timing.tcl``
-     - Capture-mode timing of every dsp_clk and in_clk path against the functional period
-     - Not run yet on the real design
+     - Capture-mode timing of every dsp_clk and in_clk path against the functional period, with
+       the SPEF at SS and FF
+     - Pass, dsp_clk +6.3 ps setup and +5.6 ps hold
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 3d76268. A later change needs a reason from a report, a review or a
+failing test. The full pass asked for none, so the last RTL changes are those of the re-pipelined
+IFFT twiddles and filter products (run placement_ifft_pipelined).

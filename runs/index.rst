@@ -74,6 +74,14 @@ detailed routing.
      - 0
      - 0 (router and DRC)
      - 10,637 (9,537 cells + 1,100 macros)
+   * - `eco_signoff <eco_signoff.rst>`_
+     - ECO on first_signoff and sign-off (FAIL: ir)
+     - +6.3
+     - 0
+     - +4.0 (shift, FF)
+     - 
+     - 0 (router and DRC)
+     - 10,713 (9,613 cells + 1,100 macros)
    * - `bench <bench.rst>`_
      - RTL bench, mutants, coverage (all pass)
      - 

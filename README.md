@@ -10,7 +10,7 @@ reaches the coefficient banks, taps, counters and a 1,024-sample snapshot. The b
 ASAP7 for 1062.5 MHz at SS with nine SRAMs and two on-chip clock controllers, in functional, scan
 shift and at-speed capture modes.
 
-![placed layout](runs/pictures/placed.png)
+![routed layout, cells coloured by unit](runs/pictures/routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the plan's review in
@@ -19,41 +19,55 @@ in [doc/interface.rst](doc/interface.rst), the plan's review in
 
 ## Status
 
-The specification, reference model, RTL, testbench, constraints and flow are in place at full
-size, and the design has been placed on its L-shaped floorplan at 941 ps: every clock meets in all
-three modes without chains, and with them dsp_clk is 5.5 ps short on two endpoints, inside the 5%
-that placement allows. It is **not signed off**: a trial run routed the design with no router violation, but its final
-report stopped before the GDS, and the whole `signoff` run has not been made. Chains are stitched after global placement (24 chains of 319 or
-320 flops) and shifted cleanly in simulation on an earlier placed netlist. The trial clock tree misses the
-350 ps insertion limit on dsp_clk (417 ps), which is the main open item of the clock plan. RTL is
-not frozen.
+The block has been built from a clean checkout to GDS and through the whole sign-off in func,
+shift and capture at SS, TT and FF. It is **not signed off**: the static IR drop is 3.11% on VSS
+and 3.02% on VDD against the specification's 3%, and the dsp_clk tree's insertion is 359 ps against
+the 350 ps of the clock plan. Both stand in signoff/pending. Every other check passes, among them
+the bench on the RTL and on both netlists, equivalence, crossings, DRC, LVS, routing, electrical
+rules and slack in all three modes at every corner, as do the project's own checks on the routed
+design but the four-state run on the netlist (see below).
 
-The RTL has not changed since commit 3d76268. The bench figures come from commit 28befe2, the
-stitched placement from commit 6f0d7f2 as CI runs it, and the other placement and clock-tree figures
-from a flow run on the RTL of commit 3d76268 before the chains were stitched. The run records in
-runs/ hold the report lines.
+`make signoff` ran in a fresh clone of commit 9cb0e5c (run first_signoff). It built the GDS and
+gave SIGNOFF FAIL on grid, ir, slack and record: the 24 scan_out buffers had their supply pins off
+the grid, one func hold path missed by 2.2 ps at FF, and the record file did not exist yet. The
+stitch step was fixed at the source (commit b0685e5), and the ECO stage (`make eco`, flow/eco.tcl)
+mended the routed database of that run by joining the supplies and by one threshold-voltage swap,
+with no routing change (run eco_signoff). `make signoff` now runs that ECO stage too; the chain of
+commits after 9cb0e5c has not yet been run from a clean checkout in one go.
+
+### RTL freeze
+
+The RTL is frozen as of commit 3d76268, the last commit that changed rtl/. A later RTL change needs
+a reason from a report, a review or a failing test, named in its commit. No report of the full pass
+asked for one: the thinnest path is the FFE's LMS sum at +6.3 ps (SS, func and capture).
+
+At 54% utilization of the L core, the frozen netlist (10,200.9 um2 of cells, scan flops, taps and
+macros at the floorplan) gives a die bounding box of **193.968 x 121.230 um, 23,514.7 um2**. The L
+die within it is 20,215.9 um2 (notch 67.878 x 48.600 um) and the L core 18,880 um2. The flow uses
+this outline (`DIE_HEIGHT = 121.23` in flow/config.mk).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput (bench_samples_per_cycle) | at least 1.5 | 1.5000 | bench, `test=workload` |
-| latency, first beat to last decision (bench_block_latency_cycles) | at most 208 | 187 | bench, `test=workload` |
-| bench runs | all pass | 12 of 12 | bench |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | bench |
-| coverage | 90% of lines and branches | 99.77% of lines, 99.29% of branches | bench |
-| cells (planned 50,000, ceiling 150,000 by the locked 100,000) | | 73,773 first, 64,851 now | first_synthesis, placement_ifft_pipelined |
-| placed setup WNS, dsp_clk (5% of 941 ps) | no worse than -47 ps | +2.7 ps without chains, -5.5 ps with chains | placement_ifft_pipelined, stitched_placement |
-| placed setup WNS, in_clk / cfg_clk | within 5% of the period | +507.6 ps / +297.6 ps | stitched_placement |
-| placed hold WNS | not negative | +2.0 ps | stitched_placement |
-| utilization over the L core | 54% at the start | 49.6% (die 201.7 x 126.1 um) | stitched_placement |
-| clock insertion, dsp_clk / in_clk / cfg_clk | at most 350 ps | 417 / 250 / 385 ps (miss on dsp_clk, cfg_clk) | trial_clock_tree |
-| clock skew per domain | at most 80 ps | 69 / 26 / 10 ps | trial_clock_tree |
-| scan chains | 24, within 10% | 24 of 319 to 320, 4 lock-up latches | stitched_placement |
-| SLVT share | at most 32% | 25.9% at synthesis | placement_ifft_pipelined |
-| `signoff run --early` on the placed database | PARTIAL with no failure | PARTIAL, all passed | placement_ifft_pipelined |
-| detailed routing | no violation | 0 markers after five passes, no overflow | trial_route |
-| GDS, DRC, LVS, IR drop, power, sign-off slack in three modes | SIGNOFF PASS | not run yet | |
+| throughput (bench_samples_per_cycle) | at least 1.5 | 1.5000 | eco_signoff |
+| latency, first beat to last decision (bench_block_latency_cycles) | at most 208 | 187 | eco_signoff |
+| bench runs, on the RTL and on both netlists (gatesim) | all pass | all pass | eco_signoff |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | eco_signoff |
+| coverage | 90% of lines and branches | 99.77% of lines, 99.29% of branches | eco_signoff |
+| cells (planned 50,000, ceiling 150,000 by the locked 100,000) | | 64,842 synthesized, 69,186 placed | eco_signoff |
+| setup slack, func and capture, SS | not negative | +6.3 ps | eco_signoff |
+| hold slack, all modes and corners | not negative | +4.0 ps (shift, FF) | eco_signoff |
+| die | | 193.968 x 121.230 um, 23,514.7 um2 | first_signoff |
+| utilization over the L core | 54% at freeze | 53.8% placed before repair, 56.8% routed | first_signoff, eco_signoff |
+| clock insertion, dsp_clk / in_clk / cfg_clk | at most 350 ps | 359 / 240 / 345 ps (miss on dsp_clk) | first_signoff |
+| clock skew per domain | at most 80 ps | 70 / 23 / 12 ps | first_signoff |
+| scan chains | 24, within 10% | 24 of 319 to 320, 4 lock-up latches | first_signoff |
+| SLVT share | at most 32% | 21.4% of cells, 21.3% of cell area | eco_signoff |
+| detailed routing, DRC, LVS | no violation | 0, 0, pass | first_signoff, eco_signoff |
+| power, workload at TT | | 100.0 mW (53.9 mW macros) | eco_signoff |
+| static IR drop | at most 3% | 3.02% VDD, 3.11% VSS (miss) | eco_signoff |
+| sign-off verdict | SIGNOFF PASS | FAIL on ir alone, listed as open | eco_signoff |
 
 ## Building and testing
 
@@ -95,3 +109,14 @@ and each was seen to fail once on a bad input.
 | scripts/scan_shift_sim.sh | a shift through every chain of the routed netlist |
 | scripts/occ_sim.sh | the OCC zero-delay simulation on the routed netlist's OCCs (exact pulse counts, none while scan_en is high, no partial pulse, entering and leaving test mode) |
 | scripts/xcheck_sim.sh | a four-state Icarus run with no unknown control output after each reset, on the RTL and on the routed netlist |
+
+The four-state run on the routed netlist fails: in_ready is unknown in one sample after reset. Its
+cause is u_in_buffer/u_reader.ack, which has no reset, so the gates behind it stay unknown in a
+four-state simulation, while the RTL run, whose `if` takes an unknown condition as false, passes.
+Sign-off's gate-level bench, which starts from random and all-ones states, passes. The miss stays
+in `make own-checks` and in signoff/pending. The scan and OCC simulations are zero-delay, so the
+lock-up latches' timing and shift hold rest on sign-off's shift mode. Insertion is measured at SS
+only.
+
+Items that are open stand in signoff/pending, a row each: the IR drop (a sign-off item), and the
+clock insertion and the netlist four-state run (the project's own).
