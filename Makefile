@@ -21,12 +21,13 @@ test:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(JOBS)
 
-# Sign-off from a clean checkout: the flow to GDS, the sign-off command and
-# the project's own checks on the routed design. Every step runs, and the
+# Sign-off from a clean checkout: the flow to GDS, the ECO round, the hand-off
+# views, the sign-off command and the project's own checks on the routed
+# design. The run's figures go to runs/signoff.csv. Every step runs, and the
 # target fails if any of them failed.
-signoff: finish eco
+signoff: finish eco views
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -D results=$(FINAL_RESULTS) -j $(JOBS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D results=$(FINAL_RESULTS) -j $(JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -2,6 +2,81 @@
 
 set block [ord::get_db_block]
 
+# Clock ports
+# The tree builder buffers each clock port's own net as a tree of its own and
+# balances the OCC's free-running flops against the whole domain. That put two
+# buffers ahead of the OCC's gate, about 45 ps of every register's insertion,
+# and fifteen delay buffers ahead of the OCC's flops. The gate, the flops and
+# the cfg mux sit beside their pins, so they go back on the port net itself.
+foreach port {dsp_clk in_clk cfg_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set sinks {}
+  set buffers {}
+  set pending [list $port_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+  }
+  puts "Clock tree: $port drives [llength $sinks] sinks directly, [llength $buffers] tree buffers removed"
+
+  # The OCC's own flops share one buffer, so that the port drives little
+  # besides the OCC's gate.
+  set flops {}
+  foreach iterm $sinks {
+    if {[regexp {^DFF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend flops $iterm
+    }
+  }
+  if {[llength $flops] < 2} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $flops {
+    lassign [[$iterm getInst] getLocation] flop_x flop_y
+    incr x $flop_x
+    incr y $flop_y
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] occ_clock_buffer_$port]
+  set net [odb::dbNet_create $block occ_clock_$port]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+  $buffer setPlacementStatus PLACED
+  puts "Clock tree: [llength $flops] OCC flops on [$buffer getName]"
+}
+
 # Leaf nets of the buffered tree below a root net that clock flops directly.
 # The search passes buffers only, so a gated or inverted branch is never taken.
 proc tree_leaf_nets {root} {

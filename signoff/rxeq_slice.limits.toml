@@ -84,3 +84,10 @@ min = 1.5
 [[goal]]
 figure = "bench_block_latency_cycles"
 max = 208
+
+# Outline at RTL freeze: the 1.6:1 die less its northeast notch (35% of the
+# width by 40% of the height), sized for 54% utilization of the L core by the
+# frozen netlist; 193.968 x 121.230 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 23515
