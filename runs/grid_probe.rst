@@ -81,3 +81,18 @@ SRAM on VDD (10.7 mV) and the coefficient SRAMs on VSS (11.7 mV).
 
 The figures here are estimates on the old placement. The grid's figure that counts is sign-off's
 on the new route, and the tracks it takes are judged by that route's global-routing overflow.
+
+Global route with the new grid
+------------------------------
+
+The trial tree of clock_port_trial, with the old grid swapped for e6 by pdngen, was routed
+globally (``do-5_1_grt``, 4 threads) and compared with first_signoff's global route::
+
+   Layer   Resource (e6)  Usage    Resource (old)  Usage    Overflow (both)
+   M5          493,092    2.44%        493,080     2.43%    0
+   M6          328,187    4.13%        330,234     4.41%    0
+   M7          328,281    0.06%        331,432     0.11%    0
+   Total wirelength 366,079 um (e6), 366,447 um (old)
+
+The denser grid takes 0.6% of M6 and 1% of M7, and the route has no overflow. The stage's repairs
+after the route were stopped unread, since the full run repeats them.
