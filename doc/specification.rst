@@ -625,6 +625,20 @@ Two crossings each way take about 20 ns after the later reset ends, plus the res
 being read. Because the dsp side waits for the read to finish, a restarted writer can never
 overwrite a slot that is still being read.
 
+The dsp side's state (acknowledge, restart) crosses to in_clk through one synchronizer and must
+change one bit at a time. A dsp reset therefore sets restart at its first edge and clears the
+acknowledge from the next edge on, once restart is 1. A reset in mid-handshake takes the state
+from (1, 0) through (1, 1) to (0, 1), and from an unknown start restart is 1 after the first edge
+and the acknowledge 0 after the second. dsp_rst_n stays low for at least 16 ns, so dsp_reset lasts
+at least 16 cycles and the acknowledge is always 0 when it ends.
+
+At RTL freeze the acknowledge had no reset, and a dsp reset left it alone. The four-state run of
+the routed netlist (run eco_signoff) then showed in_ready unknown in one sample after reset, from
+the unknown start value of ``u_in_buffer/u_reader.ack``. The RTL run had passed, because an ``if``
+takes an unknown condition as false where the gates pass it on. The acknowledge now has the reset
+above, and no other flop's start value reaches a control output in the four-state run of the
+netlist synthesized from this RTL.
+
 Test
 ----
 
@@ -1046,7 +1060,8 @@ below are on the routed design of run eco_signoff.
    * - ``scripts/xcheck_sim.sh``
      - Four-state Icarus run, no unknown control output after each reset
      - Pass on the RTL. Fails on the routed netlist, where in_ready is unknown in one sample
-       because ``u_in_buffer/u_reader.ack`` has no reset
+       because ``u_in_buffer/u_reader.ack`` had no reset. The netlist synthesized since the reset
+       was added passes (see Resets), and the routed netlist has not been rebuilt with it
    * - ``scripts/scan_shift_sim.sh``
      - A shift through every chain of the routed netlist
      - Pass, 24 chains of 319 to 320 flops, 4 lock-up latches
@@ -1074,5 +1089,7 @@ RTL freeze
 ----------
 
 The RTL is frozen as of commit 3d76268. A later change needs a reason from a report, a review or a
-failing test. The full pass asked for none, so the last RTL changes are those of the re-pipelined
-IFFT twiddles and filter products (run placement_ifft_pipelined).
+failing test. The full pass asked for one, the reset of the reader's acknowledge (see Resets),
+after the four-state run of the routed netlist failed in run eco_signoff. Before it the last RTL
+changes were those of the re-pipelined IFFT twiddles and filter products (run
+placement_ifft_pipelined).

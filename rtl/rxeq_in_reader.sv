@@ -69,10 +69,12 @@ module rxeq_in_reader (
   assign error_count[0] = error_count[1] ^ error_count_synchronized[0];
 
   // Clear handshake. The state {ack, restart} crosses to in_clock and must
-  // change one bit at a time, so a reset sets restart and leaves ack alone.
+  // change one bit at a time, so a reset sets restart first and clears ack
+  // only once restart is 1, a cycle later.
   // A clear request is acknowledged once the current block has been read,
   // and the pointers then stay at zero until the request is withdrawn.
   logic ack;
+  logic ack_reset;
   logic restart;
   logic normal;
   logic busy;
@@ -85,8 +87,12 @@ module rxeq_in_reader (
     end
   end
 
+  assign ack_reset = reset & restart;
+
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (ack_reset) begin
+      ack <= 1'b0;
+    end else if (!reset) begin
       ack <= request & (ack | restart | ~busy);
     end
   end
