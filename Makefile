@@ -38,9 +38,14 @@ FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
 
 own-checks:
-	@status=0; \
+	@status=0; mkdir -p build/checks; \
 	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD_EXE) -exit -no_splash -threads $(FLOW_CORES) scripts/clock_insertion.tcl || status=1; \
+	for corner in SS FF; do \
+	  BALANCE_ODB=$(FINAL_ODB) BALANCE_SPEF=$(FINAL_SPEF) BALANCE_CORNER=$$corner \
+	    BALANCE_REPORT=build/checks/clock_balance_$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD_EXE) -exit -no_splash -threads $(FLOW_CORES) scripts/clock_balance.tcl || status=1; \
+	done; \
 	CAPTURE_DB=$(FINAL_ODB) CAPTURE_SPEF=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD_EXE) -exit -no_splash -threads $(FLOW_CORES) scripts/capture_timing.tcl || status=1; \
 	LAYOUT_ODB=$(FINAL_ODB) FLOW_HOME=$(FLOW_HOME) \
@@ -59,7 +64,7 @@ unit:
 	bash tests/unit/cfg/run.sh
 
 checks:
-	bash scripts/occ_sim.sh
+	bash scripts/occ_sim.sh $(FINAL_NETLIST)
 	bash scripts/xcheck_sim.sh
 
 clean:

@@ -11,6 +11,7 @@ VIEWS_LAYOUT = $(addprefix $(VIEWS_DIR)/rxeq_slice,.spef .v .lef)
 VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rxeq_slice_$(corner).lib)
 VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/rxeq_slice_$(mode).sdc)
 VIEWS_CONSTRAINTS = $(wildcard constraints/*.sdc)
+VIEWS_SCAN_CHAINS ?= $(dir $(VIEWS_ODB))scan_chains.txt
 
 # Each session runs on FLOW_CORES threads, so the views are made one at a time.
 .NOTPARALLEL: $(VIEWS_DIR)/views_check.log
@@ -44,6 +45,23 @@ $(VIEWS_DIR)/rxeq_slice_%.sdc: $(VIEWS_ODB) $(VIEWS_DIR)/rxeq_slice.spef $(VIEWS
 	  VIEWS_SDC=constraints/$*.sdc VIEWS_SDC_OUT=$@ \
 	  $(VIEWS_OPENROAD) flow/views_timing.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/sdc_$*.log; rm -f $@; exit 1; }
+
+# Scan chain description for the test team, kept only once it reads back
+# against the database, the stitch record and the constraints
+.NOTPARALLEL: views
+views: $(VIEWS_DIR)/scan_chains.rst
+
+$(VIEWS_DIR)/scan_chains.rst: $(VIEWS_ODB) $(VIEWS_SCAN_CHAINS) $(VIEWS_CONSTRAINTS) flow/views_scan.tcl flow/scan_lib.tcl
+	mkdir -p $(@D)
+	rm -f $@ $@.part
+	VIEWS_ODB=$< VIEWS_SCAN_CHAINS=$(VIEWS_SCAN_CHAINS) VIEWS_SCAN_OUT=$@.part \
+	  $(VIEWS_OPENROAD) flow/views_scan.tcl > $(VIEWS_DIR)/scan_chains.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(VIEWS_DIR)/scan_chains.log; rm -f $@.part; exit 1; }
+	VIEWS_ODB=$< VIEWS_SCAN_CHAINS=$(VIEWS_SCAN_CHAINS) VIEWS_SCAN_CHECK=$@.part \
+	  $(VIEWS_OPENROAD) flow/views_scan.tcl >> $(VIEWS_DIR)/scan_chains.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(VIEWS_DIR)/scan_chains.log; rm -f $@.part; exit 1; }
+	grep -E '^(SCAN VIEW|PASS (written|file))' $(VIEWS_DIR)/scan_chains.log
+	mv $@.part $@
 
 # Read-back of every view, one session for each SDC
 $(VIEWS_DIR)/views_check.log: $(VIEWS_DIR)/rxeq_slice.gds $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(VIEWS_SDC) \

@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=${OCC_OUT:-build/checks/occ}
-netlist=build/flow/results/asap7/rxeq_slice/base/6_final.v
+netlist=build/flow/results/asap7/rxeq_slice/eco/6_final.v
 synthesize=0
 plusargs=()
 for argument in "$@"; do
@@ -59,6 +59,15 @@ elif [[ $netlist == *.odb ]]; then
   netlist=$out/netlist.v
 fi
 echo "OCC netlist: $netlist"
+
+# The OCCs are judged in the netlist that is handed off, which has its chains
+# stitched: scan flops on scan_en and a lock-up latch at each domain change
+if [ $synthesize -eq 0 ]; then
+  scan_flops=$(grep -c '^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]* ' "$netlist")
+  lockup_latches=$(grep -c '^ *DLL[A-Za-z0-9]*_ASAP7_75t_[A-Z]* *scan_lockup' "$netlist")
+  echo "OCC netlist holds $scan_flops scan flops and $lockup_latches lock-up latches"
+  [ "$scan_flops" -gt 0 ] && [ "$lockup_latches" -gt 0 ] || fail "$netlist is not the scan-inserted netlist"
+fi
 
 # Yosys, like Icarus, rejects an instance named as a net, which OpenROAD writes
 # for the SRAM clock buffers. Such instances get a suffix in this copy.

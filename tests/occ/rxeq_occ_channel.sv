@@ -16,6 +16,13 @@ module rxeq_occ_channel #(
   // scan_en may rise 8 ns after scan_mode, so the gate must be closed by then
   localparam realtime GATE_CLOSE_LIMIT = 8000.0;
 
+  // The tester raises scan_en again 20 ns after it fell, so every capture pulse
+  // must be over by then. The second pulse must follow the first on the next
+  // clock cycle, or the capture is not at speed. +capture_window=PS and
+  // +capture_gap=CYCLES change these expectations, to see the checks fail.
+  realtime capture_window = 20000.0;
+  int capture_gap = 1;
+
   localparam int CLOCK = 0;
   localparam int SCAN = 1;
   localparam int NONE = 2;
@@ -64,6 +71,12 @@ module rxeq_occ_channel #(
   longint capture_pulses_expected = 0;
   longint held_scan_pulses = 0;
   int captures_by_count[4] = '{0, 0, 0, 0};
+  int captures_exact[4] = '{0, 0, 0, 0};
+  int capture_setting = 0;
+  realtime capture_first_rise = 0.0;
+  realtime capture_last_fall = 0.0;
+  realtime capture_end_max = 0.0;
+  longint clock_pulses_in_shift = 0;
   int enter_count = 0;
   int leave_count = 0;
   int shift_count = 0;
@@ -73,6 +86,13 @@ module rxeq_occ_channel #(
   realtime first_pulse_min = NEVER;
   // Edges by kind (scan_en fall, rise, scan_mode fall, rise) and quarter of the clock cycle
   int quarter_hits[4][4];
+
+  initial begin
+    if ($value$plusargs("capture_window=%f", capture_window))
+      $display("OCC %s: capture window taken as %0.3f ps", NAME, capture_window);
+    if ($value$plusargs("capture_gap=%d", capture_gap))
+      $display("OCC %s: capture pulses expected %0d clock period(s) apart", NAME, capture_gap);
+  end
 
   function automatic void fail(string message);
     errors++;
@@ -174,6 +194,15 @@ module rxeq_occ_channel #(
         if (window_out_rises != capture_expected)
           fail($sformatf("capture from the scan_en fall at %0.3f ps gave %0d pulses, programmed %0d",
                          capture_start, window_out_rises, capture_expected));
+        else
+          captures_exact[capture_setting]++;
+        if (window_out_rises > 0) begin
+          if (capture_last_fall - capture_start > capture_end_max)
+            capture_end_max = capture_last_fall - capture_start;
+          if (capture_last_fall - capture_start > capture_window)
+            fail($sformatf("capture from the scan_en fall at %0.3f ps ended %0.3f ps later, after the %0.3f ps window",
+                           capture_start, capture_last_fall - capture_start, capture_window));
+        end
         capture_pulses += window_out_rises;
       end
       default: ;
@@ -204,6 +233,7 @@ module rxeq_occ_channel #(
       close_window();
       capture_count++;
       capture_expected = (pulses == 2'd3) ? 2 : int'(pulses);
+      capture_setting = pulses;
       captures_by_count[pulses]++;
       capture_pulses_expected += capture_expected;
       capture_start = $realtime;
@@ -259,8 +289,10 @@ module rxeq_occ_channel #(
             fail("scan_clk pulse on clock_out while scan_en is low");
         end
         SHIFT: begin
-          if (out_source != SCAN)
+          if (out_source != SCAN) begin
+            clock_pulses_in_shift++;
             fail("pulse that is not scan_clk's while scan_en is high");
+          end
         end
         CAPTURE: begin
           if (out_source == SCAN)
@@ -269,6 +301,12 @@ module rxeq_occ_channel #(
             first_pulse_min = $realtime - capture_start;
           if (window_out_rises == 1 && $realtime - capture_start < 2.0 * PERIOD)
             fail($sformatf("first capture pulse only %0.3f ps after scan_en fell", $realtime - capture_start));
+          if (window_out_rises == 1)
+            capture_first_rise = $realtime;
+          if (window_out_rises == 2 && ($realtime - capture_first_rise - capture_gap * PERIOD > 0.001
+                                        || capture_gap * PERIOD - ($realtime - capture_first_rise) > 0.001))
+            fail($sformatf("second capture pulse %0.3f ps after the first, not %0d clock period(s)",
+                           $realtime - capture_first_rise, capture_gap));
         end
         default: ;
       endcase
@@ -282,6 +320,8 @@ module rxeq_occ_channel #(
         out_high_min[out_source] = $realtime - out_rise;
         out_high_min_time[out_source] = $realtime;
       end
+      if (state == CAPTURE)
+        capture_last_fall = $realtime;
       if (state == ENTER && out_source == CLOCK) begin
         if ($realtime - mode_rise > gate_close_max)
           gate_close_max = $realtime - mode_rise;
@@ -318,6 +358,14 @@ module rxeq_occ_channel #(
              captures_by_count[0], captures_by_count[1], captures_by_count[2], captures_by_count[3]);
     $display("OCC %s: capture pulses %0d of %0d programmed, shift pulses %0d, scan_clk pulses held off in capture %0d",
              NAME, capture_pulses, capture_pulses_expected, shift_pulses, held_scan_pulses);
+    $display("OCC %s: captures with exactly the programmed pulses, by setting 0/1/2/3: %0d/%0d/%0d/%0d",
+             NAME, captures_exact[0], captures_exact[1], captures_exact[2], captures_exact[3]);
+    $display("OCC %s: pulses %0d clock period(s) apart, last capture pulse over at most %0.3f ps after scan_en fell (window %0.3f ps)",
+             NAME, capture_gap, capture_end_max, capture_window);
+    $display("OCC %s: clock pulses while scan_en was high %0d", NAME, clock_pulses_in_shift);
+    for (int setting = 0; setting < 4; setting++)
+      if (captures_by_count[setting] == 0)
+        fail($sformatf("pulse setting %0d was never programmed", setting));
     $display("OCC %s: functional pulses %0d, at most %0d pulses after scan_mode rose, gate closed within %0.3f ps",
              NAME, function_pulses, enter_pulses_max, gate_close_max);
     $display("OCC %s: first capture pulse at least %0.3f ps (%0.2f cycles) after scan_en fell",

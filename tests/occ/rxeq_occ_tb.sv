@@ -59,9 +59,11 @@ module rxeq_occ_tb;
   );
 
   // +break=early_shift raises scan_en 2 ns after scan_mode, +break=mode_in_shift drops scan_mode
-  // while scan_en is high. Either breaks a tester rule on purpose.
+  // while scan_en is high. Either breaks a tester rule on purpose. +settings=3 programs only the
+  // pulse settings 0 to 2, which the coverage of settings must catch.
   integer seed = 1;
   int trials = 300;
+  int settings = 4;
   string break_rule = "";
   int rule_breaks = 0;
   int tester_faults = 0;
@@ -128,8 +130,8 @@ module rxeq_occ_tb;
     drive_controls(1, 1);
 
     #(SCAN_QUIET + random_phase());
-    pulses_dsp = random_below(4);
-    pulses_in = random_below(4);
+    pulses_dsp = random_below(settings);
+    pulses_in = random_below(settings);
     repeat (1 + random_below(4))
       scan_pulse();
 
@@ -184,6 +186,8 @@ module rxeq_occ_tb;
       ;
     if ($value$plusargs("trials=%d", trials))
       ;
+    if ($value$plusargs("settings=%d", settings))
+      $display("TESTER: pulse settings 0 to %0d only", settings - 1);
     if ($value$plusargs("break=%s", break_rule))
       $display("TESTER: breaking rule %s on purpose", break_rule);
     $display("OCC bench: seed %0d, %0d sessions", seed, trials);
