@@ -14,6 +14,20 @@ source constraints/crossings.sdc
 # run together, and capture-mode crossings are left to the sign-off SDC.
 set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {dsp_clk in_clk cfg_clk}]
 
+# Lock-up latches
+# A lock-up latch sits only where a scan chain changes clock domain, and its
+# one load is a scan input, which takes data only in shift, on scan_clk. So
+# setup through it is checked at scan_clk alone, and hold at every clock. With
+# scan_mode free the timer lets the latch borrow nearly its whole transparent
+# phase at the functional clocks, and repair chased that false miss with SLVT
+# latches that then failed hold at FF. Sign-off still times these paths in
+# every mode. The latches exist from scan stitching on.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+  set functional_clocks [get_clocks {dsp_clk in_clk cfg_clk}]
+  set_false_path -setup -from $functional_clocks -through $lockup_outputs -to $functional_clocks
+}
+
 # scan_mode and scan_en change only with scan_clk held low for a period, and
 # are static while the fast clocks capture.
 set test_controls [get_ports {scan_mode scan_en}]
