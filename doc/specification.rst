@@ -1017,7 +1017,9 @@ twelve runs.
    * - ``test_mode``
      - Test sessions with a block in flight. Each capture of 0, 1, 2 or 3 programmed pulses must
        advance the dsp domain by exactly 0, 1, 2 or 2 cycles and the in domain by as many beats,
-       and in scan_mode the readies must follow their reset pins with no clock.
+       and in scan_mode the readies must follow their reset pins with no clock. A last dsp reset
+       is stepped one clock edge at a time by captures, and in_ready must stay low for one dsp_clk
+       edge after it ends, since the acknowledge is then 0 and restart still 1 (see Resets).
    * - ``stalls``
      - Input stalls, a short and a long block and the recovery from them, then a long pause inside
        a block.

@@ -44,14 +44,30 @@ models, so the database was used.
    * - bench, coverage (``signoff run --only lock,design,bench,coverage,mutants``)
      - pass (eco_signoff)
      - pass, 99.77% of lines, 99.29% of branches
-   * - mutants
+   * - mutants, first run
      - 30 of 30, 20 of 20 control (eco_signoff)
-     - 30 of 30 overall kill rate within the limit, 19 of 20 control
+     - 19 of 20 control, one survivor
+   * - mutants, bench with the stepped reset
+     -
+     - 30 of 30, 20 of 20 control
 
-The control mutant that survived inverts the constant of the new reset, ``ack <= 1'b1``. At the
-ports it is nearly invisible, since restart holds the writer during reset either way. The bench
-now checks the handshake state during every dsp reset, as the specification's reset section
-describes it. Equivalence needs the routed netlist and runs in the next sign-off.
+The control mutant that survived inverts the constant of the new reset, ``ack <= 1'b1``. In
+normal operation it only lets the handshake end one dsp_clk cycle sooner after a reset, which no
+port shows at free-running clocks. The bench may not look inside the design, so its test_mode run
+now steps a last dsp reset one clock edge at a time by captures and checks at the ports that
+in_ready stays low for one dsp_clk edge after the reset ends, as the specification's reset
+section implies. On a copy of the RTL with the mutant applied by hand it fails::
+
+   ERROR 5741.432 ns: in_ready high after one dsp_clk edge past the dsp reset: the acknowledge must be 0 as the reset ends
+   BENCH FAIL
+
+and sign-off's mutants then read 30 of 30 and 20 of 20 (1 proved equivalent, 1 set aside by
+rule). The check covers one dsp reset in scan mode, not every reset, and the one-bit-at-a-time
+rule itself is not checked by the bench, since a zero-delay simulation cannot see a two-bit change
+apart from one step. The bench's cfg monitor also no longer judges the read response before reset
+has acted, which failed the workload run from a random start with seed 3.
+
+Equivalence needs the routed netlist and runs in the next sign-off.
 
 The data outputs are unknown in 168 samples of every netlist run, against none on the RTL. The
 check judges control outputs only, and this was left as it is.

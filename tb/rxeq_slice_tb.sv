@@ -801,7 +801,7 @@ module rxeq_slice_tb;
     if (r_new && dsp_reset_cfg_edge >= 0.0 && $realtime > dsp_reset_cfg_edge && read_taken >= 0.0
         && read_taken <= dsp_reset_cfg_edge && (cfg_rresp != 2'(SLVERR) || cfg_rdata != 0))
       fail($sformatf("read open at a dsp reset answered with response %0d, data %h", cfg_rresp, cfg_rdata));
-    if (cfg_rvalid && cfg_rresp == 2'(SLVERR) && cfg_rdata != 0)
+    if (!startup && cfg_rvalid && cfg_rresp == 2'(SLVERR) && cfg_rdata != 0)
       fail($sformatf("read answered with SLVERR and data %h", cfg_rdata));
 
     if (verbose && (cfg_awvalid || cfg_wvalid || cfg_bvalid || cfg_arvalid || cfg_rvalid))
@@ -2282,6 +2282,7 @@ module rxeq_slice_tb;
     check_counters(outputs_since_clear, 0);
 
     scan_reset_bypass();
+    stepped_dsp_reset();
   endtask
 
   // In scan_mode each domain's reset is the inverted pin, with no clock edge in between. With every
@@ -2354,6 +2355,69 @@ module rxeq_slice_tb;
     // The dsp domain was reset by the one capture pulse
     check_register(CONTROL, CONTROL_RESET);
     check_register(FFE_TAP + 12'hC, 32'h200);
+    check_register(STATUS, 32'h0, 32'h1);
+  endtask
+
+  // One capture inside an open test session
+  task automatic capture(int dsp_pulses, int in_pulses);
+    scan_pulses_dsp = 2'(dsp_pulses);
+    scan_pulses_in = 2'(in_pulses);
+    scan_en = 1;
+    dsp_ticks(11);
+    scan_en = 0;
+    dsp_ticks(24);
+  endtask
+
+  // A dsp reset stepped through captures, so that we choose the order of the dsp_clk and in_clk
+  // edges. The reader's state (acknowledge, restart) crosses to in_clk one bit at a time and is
+  // (0, 1) when the reset ends, so the first dsp_clk edge after it can raise the acknowledge but
+  // cannot yet drop restart. The in side keeps its clear request while it sees restart, and the
+  // dsp side keeps the acknowledge while the request stands, so in_ready must stay low until the
+  // dsp domain has had a second edge after the reset and then seen the request fall.
+  task automatic stepped_dsp_reset();
+    wait_dsp_cycles(20);
+    if (!in_ready)
+      fail("in_ready low before the stepped dsp reset");
+    port_monitors_off = 1;
+    scan_mode = 1;
+    dsp_ticks(12);
+
+    // Restart, the clear request, then two more reset edges that see the request
+    dsp_rst_n = 0;
+    capture(1, 0);
+    capture(0, 2);
+    capture(0, 2);
+    if (in_ready)
+      fail("in_ready high after the in side has seen a dsp reset in capture");
+    capture(2, 0);
+    scan_clock_pulse();
+    dsp_ticks(11);
+
+    // One edge out of reset, then each side in turn
+    dsp_rst_n = 1;
+    capture(1, 0);
+    capture(0, 2);
+    capture(0, 2);
+    capture(2, 0);
+    capture(2, 0);
+    capture(0, 2);
+    capture(0, 2);
+    if (in_ready)
+      fail("in_ready high after one dsp_clk edge past the dsp reset: the acknowledge must be 0 as the reset ends");
+
+    // The handshake then completes
+    capture(2, 0);
+    capture(2, 0);
+    capture(0, 2);
+    capture(0, 2);
+    if (!in_ready)
+      fail("in_ready still low after the clear handshake had its edges on both sides");
+    scan_clock_pulse();
+    dsp_ticks(11);
+    cfg_low_tick();
+    scan_mode = 0;
+    dsp_ticks(12);
+    port_monitors_off = 0;
     check_register(STATUS, 32'h0, 32'h1);
   endtask
 
