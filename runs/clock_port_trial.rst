@@ -72,3 +72,19 @@ one BUFx4 of their own, so that the port's driver sees little more than the gate
 On first_signoff the routed maximum (359.1 ps) came 23 ps under this estimate (382.2 ps), so the
 routed tree is expected near 320 ps. The figure that counts is the routed one, in the next sign-off
 run.
+Routed
+------
+
+The flow of release_signoff (same fix, new grid, commit 98098da) gave, from the routed database
+of the base variant with its SPEF::
+
+   group                   sinks    min_ps   mean_ps    max_ps   skew_ps
+   cfg_clk                   105     293.1     297.8     304.3      11.2
+   dsp_clk                  7466     248.7     269.2     299.9      51.2
+   in_clk                    131     177.7     181.1     201.9      24.2
+   CHECK CLOCKS PASS
+
+dsp_clk's latest register is 59 ps earlier than in eco_signoff (359.1 ps) and the skew 19 ps
+smaller. The tree stage's estimate had been 331.9 ps. The cfg root's seven delay buffers were
+chosen on that estimate, so routed the cfg registers' mean lies 28.6 ps after dsp_clk's, against
+15 ps in eco_signoff.
