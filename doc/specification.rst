@@ -867,19 +867,24 @@ Power grid
 ~~~~~~~~~~
 
 Signals use M1 to M7. The grid has M1 and M2 rails, straps on M5 to M7 over the logic that also
-cross the macros' M4 supply pins, and M8 and M9 meshes whose M9 straps are the block's power pins.
+cross the macros' M4 supply pins, and M8 and M9 meshes every 10.8 um whose M9 straps are the
+block's power pins. Over each SRAM the grid is denser, with M5 every 1.08 um, M6 every 2.16 um and
+M7 every 4.32 um, because every SRAM draws several milliwatts through its rails.
 
 The specification's limit is a static drop of 3% per rail. The sign-off drop analysis runs at the
 typical corner, 0.70 V, so the limit is 21 mV on each of VDD and VSS (18.9 mV at the SS supply). The
-macros draw 8 x 1.5 + 2.5 = 14.5 mW by that plan, and the logic's share comes from the workload run. We plan the 21 mV as 12 mV in the rails and their vias up to M5, 5 mV in the M5 to M7
-straps, 2 mV in the M8 and M9 mesh and 2 mV of margin. The figure counts from the M9 pins, so the
-chip's drop to those pins adds to it.
+macros draw 8 x 1.5 + 2.5 = 14.5 mW by that plan, and the logic's share comes from the workload run.
+We plan the 21 mV as 12 mV in the rails and their vias up to M5, 5 mV in the M5 to M7 straps, 2 mV
+in the M8 and M9 mesh and 2 mV of margin. The figure counts from the M9 pins, so the chip's drop to
+those pins adds to it.
 
-The workload's power came to 100.0 mW (run eco_signoff), of which 53.9 mW is the macros' as their
-Liberty views and the specification's figures give it together. The drop is 3.02% on VDD and 3.11%
-on VSS, over the limit. The eight worst nodes are the macros' supply pins (17 to 21 mV), while the
-logic around them stays under 10 mV, so the grid over the SRAMs needs more straps and cuts above
-their M5 grid. This is an open item.
+The workload's power comes to 99.7 mW (run closure_signoff), of which 53.9 mW is the macros' as
+their Liberty views and the specification's figures give it together, so both the power and the
+drop are estimates that rest on the kit's typical-only SRAM views. The first grid, with only the
+core's M6 and M7 above the SRAMs' M5 straps and M8 and M9 every 21.6 um, dropped 3.02% on VDD and
+3.11% on VSS (run eco_signoff), worst at the SRAMs' pins. With the grid above, the drop is 1.67%
+(11.7 mV on VSS, at the coefficient SRAMs beside the notch), and the candidates that led to it are
+compared in run grid_probe.
 
 Clock tree
 ~~~~~~~~~~
@@ -917,12 +922,14 @@ tree's mean insertion, so that the 2:1 paths between the AXI slave and the regis
 skew and hold repair does not pad them. SLVT is capped at 32% of cells, and the synthesized netlist
 has 25.9% (run placement_ifft_pipelined).
 
-The routed tree (run first_signoff, measured by ``scripts/clock_insertion.tcl`` with the extracted
-parasitics) meets the skew limit in every domain and misses the insertion limit on dsp_clk by 9 ps.
-Making the OCC gates ICGx4 cut the path ahead of the tree from about 297 ps to 141 ps (max arrival
-at the mux output, trial_clock_tree against the new tree at placement). What is left is the depth
-of the gated branches, to which the tree builder balances the register tree with delay buffers, and
-the SRAM clock buffers, which are the latest sinks.
+The routed tree of run first_signoff missed the insertion limit on dsp_clk by 9 ps. The tree
+builder had buffered each clock port's own net as a tree of its own, to balance the OCC's eight
+free-running flops against the whole domain, which put two buffers (49 ps) ahead of the OCC's
+gate. The OCC's gate, its flops and the cfg mux are now put back on the port net after the tree is
+built, and the OCC's flops share one buffer of their own (run clock_port_trial). The rest of the
+insertion is the gate and the mux (about 57 ps) and six levels below the mux for 7,466 sinks, with
+the register tree delayed to the depth of the gated branches. The routed tree (run
+closure_signoff, ``scripts/clock_insertion.tcl`` with the extracted parasitics, SS) is below.
 
 .. list-table::
    :header-rows: 1
@@ -932,14 +939,18 @@ the SRAM clock buffers, which are the latest sinks.
      - Insertion (ps)
      - Skew (ps)
    * - dsp_clk
-     - 289 to 359
-     - 70
+     - 248.7 to 299.9
+     - 51.2
    * - in_clk
-     - 217 to 240
-     - 23
+     - 177.7 to 201.9
+     - 24.2
    * - cfg_clk
-     - 333 to 345
-     - 12
+     - 293.1 to 304.3
+     - 11.2
+
+The cfg root's delay buffers are chosen on the tree stage's estimate, so the routed cfg registers'
+mean lies 28.6 ps after dsp_clk's. The 2:1 paths between them keep at least 14.3 ps of hold slack
+at FF.
 
 Sizing
 ------
@@ -1047,7 +1058,7 @@ The bench results come from ``signoff run`` with ``--only lock,design,bench,cove
        twiddles' inputs stay below 16,400 in magnitude.
 
 The project checks what the sign-off command does not measure with its own scripts. The results
-below are on the routed design of run eco_signoff.
+below are on the routed design of run closure_signoff, which release 1.0 signed off.
 
 .. list-table::
    :header-rows: 1
@@ -1058,12 +1069,11 @@ below are on the routed design of run eco_signoff.
      - Result
    * - ``scripts/occ_sim.sh``
      - OCC zero-delay simulation of the routed netlist's OCCs, to the test section's rules
-     - Pass, 300 seeded sessions
+     - Pass, 300 seeded sessions, 538 captures per OCC, every pulse setting exact
    * - ``scripts/xcheck_sim.sh``
      - Four-state Icarus run, no unknown control output after each reset
-     - Pass on the RTL. Fails on the routed netlist, where in_ready is unknown in one sample
-       because ``u_in_buffer/u_reader.ack`` had no reset. The netlist synthesized since the reset
-       was added passes (see Resets), and the routed netlist has not been rebuilt with it
+     - Pass on the RTL and on the routed netlist. Before the reader's acknowledge had a reset, the
+       routed netlist of run eco_signoff failed it (see Resets)
    * - ``scripts/scan_shift_sim.sh``
      - A shift through every chain of the routed netlist
      - Pass, 24 chains of 319 to 320 flops, 4 lock-up latches
@@ -1078,14 +1088,14 @@ below are on the routed design of run eco_signoff.
    * - ``scripts/check_layout.tcl``
      - Utilization over the L core, SLVT share, chain balance and non-scan flops of the routed
        database
-     - Pass, 56.8% of the L core, SLVT 21.4% of cells
+     - Pass, 56.6% of the L core, SLVT 21.4% of cells
    * - ``scripts/clock_insertion.tcl``
      - Insertion and skew per domain, with the SPEF
-     - Skew passes. dsp_clk insertion fails at 359 ps
+     - Pass, dsp_clk 299.9 ps and 51.2 ps of skew at most
    * - ``scripts/capture_timing.tcl``
      - Capture-mode timing of every dsp_clk and in_clk path against the functional period, with
        the SPEF at SS and FF
-     - Pass, dsp_clk +6.3 ps setup and +5.6 ps hold
+     - Pass, dsp_clk +12.8 ps setup and +2.4 ps hold, in_clk +465.1 ps and +8.3 ps
 
 RTL freeze
 ----------

@@ -82,6 +82,54 @@ detailed routing.
      - 
      - 0 (router and DRC)
      - 10,713 (9,613 cells + 1,100 macros)
+   * - `grid_probe <grid_probe.rst>`_
+     - static IR analysis of candidate grids on eco_signoff's route, global route of the chosen grid
+     - 
+     - 
+     - 
+     - 0 (trial global route)
+     - 
+     - 
+   * - `clock_port_trial <clock_port_trial.rst>`_
+     - clock tree (dsp_clk 341.7 ps estimated, 299.9 ps routed in closure_signoff)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `flow_lockup_exception <flow_lockup_exception.rst>`_
+     - clock tree, flow SDC with and without the lock-up latch exception
+     - +0.4 (was -95.8)
+     - 0
+     - +10.0 (was -15.2)
+     - 
+     - 
+     - 
+   * - `reader_reset <reader_reset.rst>`_
+     - synthesis, four-state runs, bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `eco_buffer_trial <eco_buffer_trial.rst>`_
+     - ECO buffer path on a copy (stopped in detailed route)
+     - 
+     - 
+     - 
+     - 
+     - 1,239 (router, iteration 3)
+     - 
+   * - `closure_signoff <closure_signoff.rst>`_
+     - GDS, ECO, views and sign-off (FAIL: stale pending row of ir only)
+     - +12.8
+     - 0
+     - +0.8 (shift, FF)
+     - 0
+     - 0 (router and DRC)
+     - 10,603 (9,503 cells + 1,100 macros)
    * - `bench <bench.rst>`_
      - RTL bench, mutants, coverage (all pass)
      - 
