@@ -4,16 +4,16 @@ rxeq_slice,bench_cycles,5753
 rxeq_slice,bench_samples_per_cycle,1.5
 rxeq_slice,bench_steady_end_ns,2631.59
 rxeq_slice,bench_steady_start_ns,1697.94
-rxeq_slice,cell_area_um2,9537.23
+rxeq_slice,cell_area_um2,9503.03
 rxeq_slice,core_area_um2,22171.7
 rxeq_slice,die_area_um2,23514.7
 rxeq_slice,excepted_endpoints,3060
 rxeq_slice,exceptions,19
-rxeq_slice,hold_slack_ns,0.004042
+rxeq_slice,hold_slack_ns,0.000774
 rxeq_slice,max_delays_ns,0.94
 rxeq_slice,period_ns,0.941176
-rxeq_slice,power_mw,100.004
-rxeq_slice,setup_slack_ns,0.006286
-rxeq_slice,synth_cells,64842
+rxeq_slice,power_mw,99.7345
+rxeq_slice,setup_slack_ns,0.012807
+rxeq_slice,synth_cells,64750
 rxeq_slice,timed_endpoints,47904
-rxeq_slice,wire_length_um,263378
+rxeq_slice,wire_length_um,264554
