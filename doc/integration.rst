@@ -8,11 +8,13 @@ reassembly block on its east edge, and is configured over AXI4-Lite on cfg_clk f
 its northeast corner. These notes give what the chip team needs to place, clock, reset, test and
 power it.
 
-The block is not signed off yet (see the last section). Every figure names the run that made it.
-Sign-off figures come from run eco_signoff, the routed database after the ECO round. The clock,
-capture and scan figures were measured on that same database with the project's scripts, named
-beside each table. Tables whose title ends in "changes with each pass" hold figures that depend on
-the clock tree and the power grid, and the next pass will replace them.
+The block is signed off as release 1.0. Runs release_signoff and release_1.0 (``signoff run
+--release``) gave SIGNOFF PASS on the routed database that run closure_signoff built from a clean
+checkout, with its ECO stage and hand-off views. The figures here are those of closure_signoff:
+sign-off's on that database, and the project's own checks run on it in the same pass, named beside
+each table. In closure_signoff every check passed, and the verdict failed only because the IR drop
+now met its limit while a pending row still held it open. The row was removed for release_signoff.
+Every figure names the run that made it.
 
 Outline and pins
 ----------------
@@ -23,7 +25,7 @@ inner corner of the notch is at (126.09, 72.63) um from the die's lower-left cor
 abstract draws the outline as that polygon.
 
 Bit 0 of each bus is at its lower or western end. Positions are pin centres in um along the edge
-(run eco_signoff).
+(LEF abstract of run closure_signoff).
 
 .. list-table::
    :header-rows: 1
@@ -55,18 +57,20 @@ Bit 0 of each bus is at its lower or western end. Positions are pin centres in u
        scan_pulses_in 13.3 to 14.3, scan_in[i] at 15.37 + 2.112 i and scan_out[i] 1.056 um east of
        it (up to 65.0), dsp_clk 87.3, dsp_rst_n 88.2
 
-The power pins are the block's M9 straps, nine for VDD and nine for VSS, each 1.6 um wide on a
-21.6 um pitch. VSS straps are centred at x = 6.16 + 21.6 k and VDD straps at x = 9.76 + 21.6 k
-(k = 0 to 8). They run from y 2.15 to 119.08 um, and the three pairs east of the notch's inner
-corner stop at 71.63 um. The chip's grid must join them at that pitch and offset.
+The power pins are the block's M9 straps, 17 for VDD and 18 for VSS, each 1.6 um wide and repeated
+every 10.8 um on each net. VSS straps are centred at x = 6.16 + 10.8 k (k = 0 to 17) and VDD
+straps at x = 9.76 + 10.8 k (k = 0 to 16), so each VDD strap lies 3.6 um east of a VSS strap. They
+run from y 2.15 to 119.08 um, except the 13 straps from x = 124 um eastward, which stop below the
+notch at 71.63 um (the VSS strap at x = 124.96 um at 71.76 um). The chip's grid must join them at
+that pitch and offset.
 
 Layers
 ~~~~~~
 
-Signals are routed on M2 to M7 (in run eco_signoff M2 carries 98 mm, M3 108 mm, M4 44 mm, M5 6.2 mm,
-M6 6.9 mm and M7 0.2 mm). M1 holds the cells' pins and rails, and M8 and M9 the power mesh. The LEF
-abstract obstructs M1 to M9 over the whole L, which is 86% of the bounding box, and leaves the
-notch free. The chip routes no signals over the block.
+Signals are routed on M2 to M7 (in run closure_signoff M2 carries 99.0 mm, M3 105.0 mm, M4 47.0 mm,
+M5 6.8 mm, M6 6.6 mm and M7 0.1 mm, 264.6 mm in all). M1 holds the cells' pins and rails, and M8
+and M9 the power mesh. The LEF abstract obstructs M1 to M9 over the whole L, which is 86% of the
+bounding box, and leaves the notch free. The chip routes no signals over the block.
 
 Clocks
 ------
@@ -80,12 +84,13 @@ The AXI slave and the register file are timed as one synchronous 2:1 system from
 dsp_clk pins, so the two must arrive at the block edge-aligned, with their rising edges together.
 Any skew between the two pins comes straight off the slack of the paths between the domains. The
 table gives that slack, and so the skew the chip may leave between the pins, at the corner where it
-is smallest. At FF dsp_clk may arrive at most 7.5 ps after cfg_clk, and cfg_clk at most 42.6 ps
-after dsp_clk. The coefficient manager must launch and capture the AXI ports on cfg_clk (or its
-phase) at the boundary, not on dsp_clk.
+is smallest. At FF dsp_clk may arrive at most 23.9 ps after cfg_clk, and cfg_clk at most 14.3 ps
+after dsp_clk. These slacks already include the block's own offset between the two trees, whose
+cfg registers arrive 28.6 ps after the dsp_clk mean at SS. The coefficient manager must launch and
+capture the AXI ports on cfg_clk (or its phase) at the boundary, not on dsp_clk.
 
-.. list-table:: Slack between the cfg_clk and dsp_clk domains in func mode, eco_signoff database,
-   scripts/clock_balance.tcl (changes with each pass)
+.. list-table:: Slack between the cfg_clk and dsp_clk domains in func mode, closure_signoff
+   database, scripts/clock_balance.tcl
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -95,15 +100,15 @@ phase) at the boundary, not on dsp_clk.
      - Setup, FF (ps)
      - Hold, FF (ps)
    * - cfg_clk to dsp_clk
-     - 197.5
-     - 50.8
-     - 512.9
-     - 7.5
+     - 181.7
+     - 57.8
+     - 502.2
+     - 23.9
    * - dsp_clk to cfg_clk
-     - 271.5
-     - 121.9
-     - 341.8
-     - 42.6
+     - 282.2
+     - 57.0
+     - 350.3
+     - 14.3
 
 Insertion
 ~~~~~~~~~
@@ -113,12 +118,13 @@ pins, through the OCC for dsp_clk and in_clk. Each sink's figure is the midpoint
 late arrival, so the 5% derate cancels. The chip's tree should treat each clock pin of the block as
 a sink whose own insertion is the mean in the table, because the port budgets below count from the
 mean arrival at the registers. The OCCs' state machines sit ahead of the OCC gate on the
-free-running clock and exchange no data with the domain, so they are listed apart and not balanced.
-The specification's limits are 350 ps of insertion at SS and 80 ps of skew per domain, and dsp_clk
-misses the first by 9.1 ps.
+free-running clock, on one buffer of their own next to the port, and exchange no data with the
+domain, so they are listed apart and not balanced. The specification's limits are 350 ps of
+insertion at SS and 80 ps of skew per domain. Every domain meets both, with at most 304.3 ps of
+insertion (cfg_clk) and 51.2 ps of skew (dsp_clk).
 
-.. list-table:: Clock insertion in func mode, eco_signoff database with its SPEF,
-   scripts/clock_balance.tcl (changes with each pass)
+.. list-table:: Clock insertion in func mode, closure_signoff database with its SPEF,
+   scripts/clock_balance.tcl
    :header-rows: 1
    :widths: 24 8 10 12 12 12 12
 
@@ -132,63 +138,63 @@ misses the first by 9.1 ps.
    * - dsp_clk
      - SS
      - 7,466
-     - 288.9
-     - 322.8
-     - 359.1
-     - 70.3
+     - 248.7
+     - 269.2
+     - 299.9
+     - 51.2
    * - dsp_clk
      - FF
      - 7,466
-     - 178.5
-     - 201.8
-     - 223.1
-     - 44.7
+     - 157.9
+     - 167.6
+     - 187.6
+     - 29.7
    * - cfg_clk
      - SS
      - 105
-     - 332.7
-     - 338.0
-     - 344.9
-     - 12.2
+     - 293.1
+     - 297.8
+     - 304.3
+     - 11.2
    * - cfg_clk
      - FF
      - 105
-     - 208.8
-     - 212.1
-     - 216.6
-     - 7.8
+     - 182.5
+     - 185.8
+     - 190.1
+     - 7.7
    * - in_clk
      - SS
      - 131
-     - 216.5
-     - 219.7
-     - 239.5
-     - 23.0
+     - 177.7
+     - 181.1
+     - 201.9
+     - 24.2
    * - in_clk
      - FF
      - 131
-     - 131.4
-     - 134.3
-     - 147.5
-     - 16.1
+     - 106.9
+     - 109.3
+     - 123.4
+     - 16.5
    * - dsp_clk, OCC state machine
      - SS / FF
      - 8
-     - 379.2 / 242.4
-     - 379.4 / 242.6
-     - 379.6 / 242.8
-     - 0.4 / 0.3
+     - 46.8 / 25.0
+     - 47.2 / 25.5
+     - 47.3 / 25.6
+     - 0.5 / 0.6
    * - in_clk, OCC state machine
      - SS / FF
      - 8
-     - 221.1 / 138.9
-     - 221.2 / 139.1
-     - 221.4 / 139.2
-     - 0.3 / 0.3
+     - 51.0 / 27.1
+     - 51.1 / 27.2
+     - 51.1 / 27.3
+     - 0.1 / 0.2
 
-At SS the figures agree with the project's insertion check (``scripts/clock_insertion.tcl``) and
-the means with sign-off's clock arrival figures of run eco_signoff (322.9 ps on dsp_clk, 201.8 ps
-at FF).
+At SS the figures agree with the project's insertion check (``scripts/clock_insertion.tcl``), and
+the dsp_clk means lie within 0.2 ps of sign-off's clock arrival figures of run closure_signoff
+(269.0 ps at SS, 167.5 ps at FF).
 
 Port budgets
 ------------
@@ -301,10 +307,10 @@ Power and IR drop
 
 The power below is sign-off's figure for the workload run (``test=workload``, full-rate traffic
 with register polling and a snapshot), in func mode at TT (0.70 V, 25 C), over 933.6 ns of steady
-traffic (run eco_signoff). The activity comes from a zero-delay simulation, so glitch power is left
-out. The SRAM figures are estimates, because the kit's SRAM Liberty views are typical only and the
-specification adds its own figure for each macro (1.5 mW for each 32x46 macro and 2.5 mW for the
-snapshot SRAM).
+traffic (run closure_signoff). The activity comes from a zero-delay simulation, so glitch power is
+left out. The SRAM figures are estimates, because the kit's SRAM Liberty views are typical only and
+the specification adds its own figure for each macro (1.5 mW for each 32x46 macro and 2.5 mW for
+the snapshot SRAM). The total and the IR drop below rest on them, so they are estimates too.
 
 .. list-table::
    :header-rows: 1
@@ -312,21 +318,21 @@ snapshot SRAM).
 
    * - Part
      - Power (mW)
-   * - Standard cells, of which 11.0 mW in the clock network
-     - 46.1
+   * - Standard cells, of which 10.7 mW in the clock network
+     - 45.8
    * - SRAM macros as their typical Liberty views give them (estimate)
      - 39.4
    * - SRAM macros by the specification's figures, 8 x 1.5 + 2.5 (estimate)
      - 14.5
-   * - Total
-     - 100.0
+   * - Total (estimate)
+     - 99.7
 
 The static IR drop is counted from the block's M9 power pins to the cells, at that power and
-0.70 V, with ideal supplies at the nine pins of each rail. The specification's limit is 3% per
-rail, 21 mV. The chip's own drop down to the M9 pins adds to these figures, so the chip's budget
-for its grid is its total less the block's share.
+0.70 V, with ideal supplies at the 17 VDD and 18 VSS pin shapes on M9. The specification's limit
+is 3% per rail, 21 mV. The chip's own drop down to the M9 pins adds to these figures, so the chip's
+budget for its grid is its total less the block's share.
 
-.. list-table:: Static IR drop at the workload power, run eco_signoff (changes with each pass)
+.. list-table:: Static IR drop at the workload power, run closure_signoff (estimate)
    :header-rows: 1
    :widths: 14 14 14 58
 
@@ -335,24 +341,25 @@ for its grid is its total less the block's share.
      - (mV)
      - Worst node
    * - VDD
-     - 3.02%
-     - 21.2
-     - u_fft/u_delay_ram supply pin, (41.8, 110.8) um
+     - 1.53%
+     - 10.7
+     - u_in_buffer/u_ram_b0 supply pin, (5.2, 51.9) um
    * - VSS
-     - 3.11%
-     - 21.8
+     - 1.67%
+     - 11.7
      - u_cd_filter/u_coef_ram1 supply pin, (120.9, 101.1) um
 
-Both rails miss the limit. The worst nodes are the SRAMs' supply pins, while the logic stays under
-10 mV, so the fix is denser straps over the SRAMs, in a later pass.
+Both rails meet the limit with more than 9 mV to spare. The worst nodes are still SRAM supply pins,
+because each SRAM draws several times the power of the logic around it. The grid is therefore
+denser over the SRAMs, with M5 every 1.08 um, M6 every 2.16 um and M7 every 4.32 um per net
+(flow/pdn.tcl), and M8 and M9 every 10.8 um across the block.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the routed database that the Makefile names (FINAL_RESULTS)
-into build/views, and each is read back before it is kept. The figures below are from the views of
-the eco_signoff database (``make views`` with VIEWS_ODB, VIEWS_GDS and VIEWS_DIR pointing at it,
-6 min on 4 threads).
+into build/views, and each is read back before it is kept. The figures below are from the views
+that ``make signoff`` wrote in run closure_signoff, from the database that release 1.0 signed off.
 
 .. list-table::
    :header-rows: 1
@@ -363,34 +370,36 @@ the eco_signoff database (``make views`` with VIEWS_ODB, VIEWS_GDS and VIEWS_DIR
      - How it was checked
    * - rxeq_slice.gds
      - The routed block, the copy that sign-off checked
-     - Sign-off's DRC (258 rules on 52 of the die's 260 windows, 0 violations, and 26,430 markers
+     - Sign-off's DRC (258 rules on 52 of the die's 260 windows, 0 violations, and 31,465 markers
        in 17 rules that stock blocks break too, which are not judged) and LVS (metal and vias traced
-       to the cells' pins, 0 opens and 0 shorts, no device extraction because the kit has no LVS
-       deck), run eco_signoff. The SRAMs are black boxes with their LEF pins.
+       to the cells' pins, 0 of 68,738 nets open and 0 shorts, no device extraction because the kit
+       has no LVS deck), run closure_signoff. The SRAMs are black boxes with their LEF pins.
    * - rxeq_slice.lef
      - L-shaped outline, 260 signal pins, the M9 straps as supply pins, M1 to M9 obstructed over
        the L
-     - Read back: class BLOCK, every netlist port with its direction and a shape, both supplies,
-       every layer obstructed over 86% of the bounding box
+     - Read back: class BLOCK, 260 signal pins with shapes, matching the netlist's ports with none
+       missing, extra or of the wrong direction, both supplies, M1 to M9 each obstructed over 86.0%
+       of the bounding box
    * - rxeq_slice.v
      - The scan-inserted routed netlist without fill, tap and decap cells
      - Linked against the kit's cells, and every SDC read against it. Sign-off proved the
        database's netlist equal to the synthesized netlist and to the RTL with scan_en low, and ran
-       the bench on it (run eco_signoff). The chains are covered by the scan shift simulation.
+       the bench on it (run closure_signoff). The chains are covered by the scan shift simulation.
    * - rxeq_slice.spef
      - Parasitics extracted from the routed database with the kit's one set of rules
-     - Read back: 830 drivers unannotated, none of them with a load, none partly annotated
+     - Read back: 812 drivers unannotated, none of them with a load, none partly annotated
    * - rxeq_slice_SS.lib, rxeq_slice_FF.lib
      - Timing models in func mode (see below)
      - Read back: every netlist port with its direction, and the arcs of every port to or from
        dsp_clk, in_clk and cfg_clk. Their values have not been compared with the flat timing.
    * - rxeq_slice_func.sdc, _shift.sdc, _capture.sdc
      - The sign-off constraints of each mode as read at SS, port delays resolved
-     - Read against the netlist and written again with the same lines, cfg_clk exactly twice the
-       dsp_clk period
+     - Read against the netlist and written again with the same lines (1,015 lines for func and
+       shift, 1,031 for capture), cfg_clk exactly twice the dsp_clk period
    * - scan_chains.rst
      - The scan chain description (see below)
-     - Read back against the database, the stitch step's record and the constraints
+     - Read back: 24 chains with 7,677 flops and 4 lock-up latches, as in the database, and no row
+       that differs from the database, the stitch step's record or the constraints
 
 Liberty models
 ~~~~~~~~~~~~~~
@@ -405,12 +414,13 @@ without its port drivers so that the chip's own drivers are not counted twice. s
 and scan_mode therefore have no arcs, and the resets and the scan_pulses ports have setup arcs only.
 Every setup, hold and clock-to-output arc is measured from the block's clock pin, so it includes
 the block's clock insertion. The clock pins also carry min_clock_tree_path and max_clock_tree_path
-arcs (at SS, rising: dsp_clk 258.2 and 357.9 ps, in_clk 186.5 and 199.7 ps, cfg_clk 306.5 and
-328.2 ps, eco_signoff database).
+arcs (at SS, rising: dsp_clk 22.5 and 283.4 ps, in_clk 23.1 and 161.3 ps, cfg_clk 265.4 and
+286.6 ps, closure_signoff database). The minimum on dsp_clk and in_clk is short because each port
+net reaches its OCC's clock gate and the buffer of the OCC's own flops directly.
 
 The models carry no OCV derate. An SS model written with the sign-off derate removed is identical
-to the handed-off one, so the 5% in sign-off's SDC does not reach the arcs. The chip must therefore
-add:
+to the handed-off one (closure_signoff database), so the 5% in sign-off's SDC does not reach the
+arcs. The chip must therefore add:
 
 * its own OCV derate on the block's arcs (sign-off uses 5% on cells and wires and 10% on the SRAMs),
 * its own clock uncertainty,
@@ -427,19 +437,19 @@ OCC results
 scripts/occ_sim.sh and scripts/capture_timing.tcl. Their logs are build/checks/occ/occ_sim.log and
 build/checks/capture/capture_timing.rpt, with every endpoint's slack in
 build/checks/capture/endpoints_dsp_clk.rpt and endpoints_in_clk.rpt. The figures below come from
-the two scripts run on the eco_signoff database.
+the two scripts run on the closure_signoff database, in that run's own checks.
 
 Netlist simulation
 ~~~~~~~~~~~~~~~~~~
 
 The simulation takes the scan-inserted routed netlist (7,677 scan flops and 4 lock-up latches) and
-refuses one without chains. It cuts each OCC out as the input cone of its clock output (58 cells for
-dsp, 47 for in, each with 8 flops and an ICGx4) and runs them zero-delay through 300 random test
+refuses one without chains. It cuts each OCC out as the input cone of its clock output (39 cells for
+dsp, 35 for in, each with 8 flops and an ICGx4) and runs them zero-delay through 300 random test
 sessions (seed 1), with every control edge at a random phase of the fast clocks and the tester's
 rules kept. It checks every rising and falling edge of each OCC's output against its sources, so a
 runt pulse fails wherever it comes from. It passes.
 
-.. list-table:: OCC netlist simulation, eco_signoff database
+.. list-table:: OCC netlist simulation, closure_signoff database
    :header-rows: 1
    :widths: 52 24 24
 
@@ -455,6 +465,9 @@ runt pulse fails wherever it comes from. It passes.
    * - Captures with exactly the programmed pulses (3 gives 2)
      - all 538
      - all 538
+   * - Capture pulses given, of those programmed
+     - 684 of 684
+     - 660 of 660
    * - Second pulse after the first
      - one clock period
      - one clock period
@@ -492,7 +505,7 @@ path to every endpoint, counts the start and end pairs within each clock, accoun
 register data input of the domain, and lists each OCC flop and gate enable with its slacks. It
 passes, with no endpoint failing.
 
-.. list-table:: Capture-mode timing, eco_signoff database
+.. list-table:: Capture-mode timing, closure_signoff database
    :header-rows: 1
    :widths: 12 18 18 18 17 17
 
@@ -506,18 +519,18 @@ passes, with no endpoint failing.
      - 15,230
      - 117,117
      - 15,106 / 7,804 / 227
-     - 6.3 / 359.7
-     - 27.0 / 5.6
+     - 12.8 / 375.8
+     - 15.9 / 2.4
    * - in_clk
      - 437
-     - 810
+     - 807
      - 250 / 126 / 7
-     - 483.1 / 638.2
-     - 32.7 / 10.5
+     - 465.1 / 640.5
+     - 32.0 / 8.3
 
 The constant inputs are mostly the scan enables, which capture mode holds low. In each OCC seven of
-its nine flop and gate inputs are timed (worst dsp OCC slack 442.1 ps setup at SS and 18.7 ps hold
-at FF, in OCC 1,266.7 and 13.9 ps). The first stages of its scan_mode and scan_en synchronizers take
+its nine flop and gate inputs are timed (worst dsp OCC slack 754.1 ps setup at SS and 16.0 ps hold
+at FF, in OCC 1,393.0 and 15.7 ps). The first stages of its scan_mode and scan_en synchronizers take
 the port held by case analysis and have no path. A copy of the capture constraints with in_clk held
 low made the report fail, naming each in_clk section that it could not produce.
 
@@ -531,31 +544,41 @@ lock-up latches, and whether a bit leaves the chain inverted. It also gives scan
 the pulse counts of each mode, taken from the sign-off constraints and the specification's test
 section.
 
-On the eco_signoff database the chains hold 7,677 scan flops, 319 or 320 a chain. Chains 0 and 23
-each pass from dsp_clk into another domain and back, with two lock-up latches each (in_clk in chain
-0, cfg_clk in chain 23), and every other chain stays on dsp_clk. The 21 chains of 320 flops deliver
-a bit as shifted in, and the three of 319 deliver it inverted.
+On the closure_signoff database the chains hold 7,677 scan flops, 319 or 320 a chain. Chains 0 and
+23 each pass from dsp_clk into another domain and back, with two lock-up latches each. Chain 0 runs
+through 160 dsp_clk flops, 124 in_clk flops and 36 dsp_clk flops, and chain 23 through 32 dsp_clk
+flops, 102 cfg_clk flops and 185 dsp_clk flops. Every other chain stays on dsp_clk. The 21 chains
+of 320 flops deliver a bit as shifted in, and the three of 319 (chains 21 to 23) deliver it
+inverted. The scan shift simulation of the routed netlist passed through all 24 chains in 360
+shifts.
 
 ``make views`` keeps the file only when it reads back: the first line must name its generator, there
 must be 24 chains numbered 0 to 23 within 10% of each other, and every row must agree with the
 chains traced in the database, the stitch step's record and the constraints. A copy with chain 23
 removed and one with a length off by one both failed the read-back.
 
-Not signed off
---------------
+Known limits
+------------
 
-These items are open on the eco_signoff database:
+Sign-off passes without judging these points, and the chip team should know them:
 
-* The static IR drop is 3.02% on VDD and 3.11% on VSS against 3%.
-* The dsp_clk insertion is 359.1 ps at SS against 350 ps.
-* The four-state simulation of the routed netlist shows in_ready unknown in one sample after reset,
-  from a register of the input buffer's reader that has no reset. The RTL run and sign-off's
-  gate-level bench pass.
-* The chain of commits after the first full pass has not yet been rebuilt from a clean checkout in
-  one go.
+* The ECO stage mends a hold miss first by a threshold-voltage swap and only then by hold buffers,
+  which need a new route. That buffer path has not been shown to route clean. A forced trial
+  (eco_buffer_trial) was stopped unfinished after 2 hours 20 minutes. The signed-off database
+  needed no ECO change.
+* Hold in shift mode at FF is +0.8 ps, the thinnest margin of the block (run closure_signoff). The
+  ECO stage reads func mode only, so it does not see this path.
+* The SRAM power, and with it the total power and the IR drop, are estimates resting on the kit's
+  typical-only SRAM views and the specification's figure for each macro.
+* The cfg registers arrive 28.6 ps after the dsp_clk mean at SS (run closure_signoff), because the
+  delay buffers at the cfg_clk root were chosen on the clock-tree stage's estimate. The slacks
+  between the two domains in the clock section include this offset.
+* The Liberty views carry no OCV derate, so the chip must add its own (see Liberty models).
 
 These were not checked: the Liberty models' values against the flat timing, DRC on the 208 windows
 that sign-off did not draw, the devices of the layout (the kit has no LVS deck), antennas (the kit
 has no antenna rules), and the SRAMs' timing and power beyond their typical views. The OCC
 simulation is zero-delay, so the glitch-free switching of the OCC muxes in silicon rests on the
-tester's rules and on static timing.
+tester's rules and on static timing. The four-state simulation of the routed netlist judges the
+control outputs only, and the decisions and AXI responses are unknown in 168 of its samples while
+idle (run closure_signoff).

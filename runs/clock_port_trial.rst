@@ -75,7 +75,7 @@ run.
 Routed
 ------
 
-The flow of release_signoff (same fix, new grid, commit 98098da) gave, from the routed database
+The flow of closure_signoff (same fix, new grid, commit 98098da) gave, from the routed database
 of the base variant with its SPEF::
 
    group                   sinks    min_ps   mean_ps    max_ps   skew_ps

@@ -130,6 +130,22 @@ detailed routing.
      - 0
      - 0 (router and DRC)
      - 10,603 (9,503 cells + 1,100 macros)
+   * - `release_signoff <release_signoff.rst>`_
+     - sign-off and own checks on closure_signoff's database (SIGNOFF PASS)
+     - +12.8
+     - 0
+     - +0.8 (shift, FF)
+     - 0
+     - 0 (router and DRC)
+     - 10,603 (9,503 cells + 1,100 macros)
+   * - `release_1.0 <release_1.0.rst>`_
+     - ``signoff run --release`` at 4de7d9e (SIGNOFF PASS, record 20 of 20)
+     - +12.8
+     - 0
+     - +0.8 (shift, FF)
+     - 0
+     - 0 (router and DRC)
+     - 10,603
    * - `bench <bench.rst>`_
      - RTL bench, mutants, coverage (all pass)
      - 

@@ -19,55 +19,71 @@ in [doc/interface.rst](doc/interface.rst), the plan's review in
 
 ## Status
 
-The block has been built from a clean checkout to GDS and through the whole sign-off in func,
-shift and capture at SS, TT and FF. It is **not signed off**: the static IR drop is 3.11% on VSS
-and 3.02% on VDD against the specification's 3%, and the dsp_clk tree's insertion is 359 ps against
-the 350 ps of the clock plan. Both stand in signoff/pending. Every other check passes, among them
-the bench on the RTL and on both netlists, equivalence, crossings, DRC, LVS, routing, electrical
-rules and slack in all three modes at every corner, as do the project's own checks on the routed
-design but the four-state run on the netlist (see below).
+**Release 1.0** is commit 4de7d9e. The block is **signed off**. `make signoff` in a
+fresh clone built it to GDS with the ECO stage and the hand-off views (run closure_signoff), whose
+only failure was a pending row of the IR drop that the run found stale. With the row removed,
+`make signoff` ran again in that clone at commit 2ef7fc1, found the flow, the ECO stage and the
+views up to date, and gave SIGNOFF PASS in func, shift and capture at SS, TT and FF, with every one
+of the project's own checks passing (run release_signoff). `signoff run signoff/rxeq_slice.toml
+--release` then passed on the same build at the release commit, which adds only the figures that
+release_signoff recorded in runs/signoff.csv (run release_1.0). Nothing is pending. The
+table below comes from release_signoff.
 
-`make signoff` ran in a fresh clone of commit 9cb0e5c (run first_signoff). It built the GDS and
-gave SIGNOFF FAIL on grid, ir, slack and record: the 24 scan_out buffers had their supply pins off
-the grid, one func hold path missed by 2.2 ps at FF, and the record file did not exist yet. The
-stitch step was fixed at the source (commit b0685e5), and the ECO stage (`make eco`, flow/eco.tcl)
-mended the routed database of that run by joining the supplies and by one threshold-voltage swap,
-with no routing change (run eco_signoff). `make signoff` now runs that ECO stage too; the chain of
-commits after 9cb0e5c has not yet been run from a clean checkout in one go.
+closure_signoff closed the three items that had stayed open after
+eco_signoff. The static IR drop fell from 3.11% to 1.67% with a denser grid over the SRAMs and M8
+and M9 straps every 10.8 um (run grid_probe). dsp_clk's latest register moved from 359.1 to 299.9
+ps from the port, since the clock ports' own nets no longer carry the tree builder's buffers ahead
+of the OCCs (clock_port_trial). The four-state run of the routed netlist passes since the reader's
+acknowledge has a reset (reader_reset). The flow also stopped chasing a false setup miss on the
+lock-up latches (flow_lockup_exception).
+
+Known limits, none of which sign-off judges:
+
+- The ECO stage's hold-buffer path, which needs a new route, has not been shown to route clean. A
+  forced trial passed one DRT-1231 by rerouting the named net but was stopped unfinished after 2
+  hours 20 minutes (eco_buffer_trial). The release needed no ECO change.
+- Hold in shift mode at FF is +0.8 ps, the thinnest margin of the block. The ECO stage reads func
+  mode only.
+- The SRAMs' power (53.9 of 99.7 mW) and so the IR drop are estimates, resting on the kit's
+  typical-only SRAM views and the specification's per-macro figures.
+- The routed cfg registers arrive 28.6 ps after dsp_clk's mean at SS (15 ps before), since the cfg
+  root's delay buffers are chosen on the tree stage's estimate.
 
 ### RTL freeze
 
-The RTL is frozen as of commit 3d76268, the last commit that changed rtl/. A later RTL change needs
-a reason from a report, a review or a failing test, named in its commit. No report of the full pass
-asked for one: the thinnest path is the FFE's LMS sum at +6.3 ps (SS, func and capture).
+The RTL is frozen as of commit 3d76268. The one change since, the reset of the reader's
+acknowledge (commit e8fc71a), was asked for by the failing four-state run of the routed netlist in
+eco_signoff. A later RTL change needs a reason from a report, a review or a failing test, named in
+its commit.
 
 At 54% utilization of the L core, the frozen netlist (10,200.9 um2 of cells, scan flops, taps and
-macros at the floorplan) gives a die bounding box of **193.968 x 121.230 um, 23,514.7 um2**. The L
-die within it is 20,215.9 um2 (notch 67.878 x 48.600 um) and the L core 18,880 um2. The flow uses
-this outline (`DIE_HEIGHT = 121.23` in flow/config.mk).
+macros at the floorplan) gives a die bounding box of **193.968 x 121.230 um, 23,514.7 um2**, which
+the specification now holds as a goal (at most 23,515 um2). The L die within it is 20,215.9 um2
+(notch 67.878 x 48.600 um) and the L core 18,880 um2. The flow uses this outline
+(`DIE_HEIGHT = 121.23` in flow/config.mk).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput (bench_samples_per_cycle) | at least 1.5 | 1.5000 | eco_signoff |
-| latency, first beat to last decision (bench_block_latency_cycles) | at most 208 | 187 | eco_signoff |
-| bench runs, on the RTL and on both netlists (gatesim) | all pass | all pass | eco_signoff |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | eco_signoff |
-| coverage | 90% of lines and branches | 99.77% of lines, 99.29% of branches | eco_signoff |
-| cells (planned 50,000, ceiling 150,000 by the locked 100,000) | | 64,842 synthesized, 69,186 placed | eco_signoff |
-| setup slack, func and capture, SS | not negative | +6.3 ps | eco_signoff |
-| hold slack, all modes and corners | not negative | +4.0 ps (shift, FF) | eco_signoff |
-| die | | 193.968 x 121.230 um, 23,514.7 um2 | first_signoff |
-| utilization over the L core | 54% at freeze | 53.8% placed before repair, 56.8% routed | first_signoff, eco_signoff |
-| clock insertion, dsp_clk / in_clk / cfg_clk | at most 350 ps | 359 / 240 / 345 ps (miss on dsp_clk) | first_signoff |
-| clock skew per domain | at most 80 ps | 70 / 23 / 12 ps | first_signoff |
-| scan chains | 24, within 10% | 24 of 319 to 320, 4 lock-up latches | first_signoff |
-| SLVT share | at most 32% | 21.4% of cells, 21.3% of cell area | eco_signoff |
-| detailed routing, DRC, LVS | no violation | 0, 0, pass | first_signoff, eco_signoff |
-| power, workload at TT | | 100.0 mW (53.9 mW macros) | eco_signoff |
-| static IR drop | at most 3% | 3.02% VDD, 3.11% VSS (miss) | eco_signoff |
-| sign-off verdict | SIGNOFF PASS | FAIL on ir alone, listed as open | eco_signoff |
+| throughput (bench_samples_per_cycle) | at least 1.5 | 1.5000 | release_signoff |
+| latency, first beat to last decision (bench_block_latency_cycles) | at most 208 | 187 | release_signoff |
+| bench runs, on the RTL and on both netlists (gatesim) | all pass | all pass | release_signoff |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | release_signoff |
+| coverage | 90% of lines and branches | 99.77% of lines, 99.29% of branches | release_signoff |
+| cells (planned 50,000, ceiling 150,000 by the locked 100,000) | | 64,750 synthesized, 68,823 placed | release_signoff |
+| setup slack, func and capture, SS | not negative | +12.8 ps | release_signoff |
+| hold slack, all modes and corners | not negative | +0.8 ps (shift, FF) | release_signoff |
+| die | at most 23,515 um2 | 193.968 x 121.230 um, 23,514.7 um2 | release_signoff |
+| utilization over the L core | 54% at freeze | 56.6% routed | release_signoff |
+| clock insertion, dsp_clk / in_clk / cfg_clk (SS) | at most 350 ps | 299.9 / 201.9 / 304.3 ps | release_signoff |
+| clock skew per domain (SS) | at most 80 ps | 51.2 / 24.2 / 11.2 ps | release_signoff |
+| scan chains | 24, within 10% | 24 of 319 to 320, 4 lock-up latches | release_signoff |
+| SLVT share | at most 32% | 21.4% of cells, 21.2% of cell area | release_signoff |
+| detailed routing, DRC, LVS | no violation | 0, 0, pass | release_signoff |
+| power, workload at TT | | 99.7 mW (53.9 mW macros, estimate) | release_signoff |
+| static IR drop | at most 3% | 1.67% (11.7 mV, VSS) | release_signoff |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, and the release bars pass | release_signoff, release_1.0 |
 
 ## Building and testing
 
@@ -80,9 +96,9 @@ committed.
 | command | what it does |
 |---|---|
 | `make check` | the test command, run by CI: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make signoff` | from a clean checkout, the flow to GDS, then `signoff run signoff/rxeq_slice.toml` and the project's own checks on the routed design |
+| `make signoff` | from a clean checkout, the flow to GDS, the ECO stage and the hand-off views, then `signoff run signoff/rxeq_slice.toml --record` and the project's own checks on the routed design |
 | `make` | the cases, the flow to GDS and the hand-off views in build/views/ |
-| `make views` | the hand-off views of the routed block: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC |
+| `make views` | the hand-off views of the routed block, each read back: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC per mode and the scan chain description |
 | `make own-checks` | the project's own checks on the routed design (table below) |
 | `make test` | `signoff run signoff/rxeq_slice.toml --only lock,design,bench,coverage,mutants` |
 | `make cases` | regenerates tests/cases/ from the reference model |
@@ -105,18 +121,15 @@ and each was seen to fail once on a bad input.
 | scripts/check_layout.tcl | on the routed database: utilization over the L core, SLVT share (at most 32%), 24 chains within 10%, and no non-scan flop outside the OCCs and reset synchronizers |
 | scripts/check_chains.tcl | 24 chains within 10%, lock-up latches at domain changes, no chain ending on a synchronizer's first stage |
 | scripts/clock_insertion.tcl | insertion from each clock port through its OCC and skew per domain (350 ps and 80 ps), on the routed database with its SPEF |
+| scripts/clock_balance.tcl | insertion min, mean and max per domain at SS and at FF, and the cfg to dsp slacks, for balancing the chip's tree |
 | scripts/capture_timing.tcl | capture-mode timing of every dsp_clk and in_clk path against the functional period, at SS and FF with the SPEF |
 | scripts/scan_shift_sim.sh | a shift through every chain of the routed netlist |
 | scripts/occ_sim.sh | the OCC zero-delay simulation on the routed netlist's OCCs (exact pulse counts, none while scan_en is high, no partial pulse, entering and leaving test mode) |
 | scripts/xcheck_sim.sh | a four-state Icarus run with no unknown control output after each reset, on the RTL and on the routed netlist |
 
-The four-state run on the routed netlist fails: in_ready is unknown in one sample after reset. Its
-cause is u_in_buffer/u_reader.ack, which has no reset, so the gates behind it stay unknown in a
-four-state simulation, while the RTL run, whose `if` takes an unknown condition as false, passes.
-Sign-off's gate-level bench, which starts from random and all-ones states, passes. The miss stays
-in `make own-checks` and in signoff/pending. The scan and OCC simulations are zero-delay, so the
-lock-up latches' timing and shift hold rest on sign-off's shift mode. Insertion is measured at SS
-only.
+All of them pass on the routed design of release_signoff. The scan and OCC simulations are
+zero-delay, so the lock-up latches' timing and shift hold rest on sign-off's shift mode. The
+four-state run judges control outputs only, and the netlist's decisions and AXI responses are
+unknown in 168 samples while idle.
 
-Items that are open stand in signoff/pending, a row each: the IR drop (a sign-off item), and the
-clock insertion and the netlist four-state run (the project's own).
+Nothing is open, so there is no signoff/pending file.
