@@ -72,6 +72,7 @@ clean:
 
 include flow/flow.mk
 include flow/eco.mk
+include eco/control.mk
 
 VIEWS_ODB = $(FINAL_ODB)
 VIEWS_GDS = $(FINAL_RESULTS)/6_final.gds

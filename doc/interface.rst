@@ -352,8 +352,16 @@ Registers
 
 Reads of FFE_TAP, DFE_TAP1, DFE_TAP2 and COEF return the current values sign-extended to 32 bits
 (COEF: re in bits 15:0, im in bits 31:16). A tap read while adaptation runs returns the value in use
-at that moment. CONTROL must be written only while no block is between the IFFT and dec_last. A
-CONTROL write during traffic takes effect at a symbol that is not specified.
+at that moment.
+
+CONTROL may be written at any time, also while blocks stream. A write takes effect in the register
+at the first dsp_clk rising edge after the cfg_clk edge at which the later of its AW and W transfers
+is taken, provided no read is open, and a read returns the new value from that edge on. The
+equalizers read CONTROL once per block, at the dsp_clk edge at which the block's first kept pair
+enters the FFE, which is 38 dsp_clk cycles before the edge that presents the block's dec_last. Every
+symbol of the block is equalized, sliced and adapted with the value read there. An LMS update keeps
+the step of the block whose symbol built it, and it is applied only when the adapt bit is set both
+for that block and for the block in which it lands, as the specification's LMS equations give.
 
 A BANK_SWAP write with bit 0 = 1 is answered only once the swap has taken effect, at once when no
 block is in the filter and otherwise between the current block and the next. Every COEF write
@@ -393,6 +401,12 @@ Requests that meet
      - The banks swap back at the next boundary.
    * - An arm in the cycle in which a block's first kept sample reaches the snapshot
      - Capture starts with that block or the next one (free).
+   * - A CONTROL write that takes effect at the edge at which a block's first kept pair enters the
+       FFE
+     - The block uses the old value, and the new one applies from the next block on. No block
+       uses two values.
+   * - A tap write while adaptation is off and updates of an earlier block are still waiting
+     - The waiting updates are dropped, and the tap keeps the written value.
 
 Resets
 ------
@@ -444,8 +458,9 @@ at the next edge.
        transfer in flight is lost, so the coefficient manager's AXI master must be reset with it.
    * - Registers
      - Not affected. FRAME_ERRORS counts one more if the source was mid-block (see below).
-     - Every register returns to its reset value. The coefficient banks and the snapshot SRAM keep
-       their contents.
+     - Every register returns to its reset value, and a CONTROL value that no block has read yet
+       is lost. The first block after the reset uses CONTROL as written after the reset, else its
+       reset value. The coefficient banks and the snapshot SRAM keep their contents.
      - Keep their values. Traffic continues.
 
 A write answered with SLVERR because of a dsp reset may still have reached a coefficient bank. A

@@ -385,18 +385,28 @@ decision selects one with a 4:1 mux. The loop is then one register and one mux.
 LMS
 ~~~
 
-Both updates are delayed by exactly D_F = D_B = 16 symbols::
+Both updates are delayed by exactly D_F = D_B = 16 symbols. Symbol j belongs to block B(j), and
+each block b carries its own copy of CONTROL (ffe_adapt[b], ffe_step[b], dfe_adapt[b],
+dfe_step[b]), read once as its first kept pair enters the FFE::
 
-    u_i(j) = rshift(e_j * s[2k + i], ffe_step)          sent symbols only, else 0
-    w_1(j) = rshift(e_j * a_(j-1), dfe_step)            sent symbols only, else 0
-    w_2(j) = rshift(e_j * a_(j-2), dfe_step)            sent symbols only, else 0
-    cacc(j+1) = sat20(cacc(j) + (ffe_adapt ? u(j + 1 - D_F) : 0))
-    bacc(j+1) = sat18(bacc(j) - (dfe_adapt ? w(j + 1 - D_B) : 0))
+    u_i(j) = rshift(e_j * s[2k + i], ffe_step[B(j)])          sent symbols only, else 0
+    w_1(j) = rshift(e_j * a_(j-1), dfe_step[B(j)])            sent symbols only, else 0
+    w_2(j) = rshift(e_j * a_(j-2), dfe_step[B(j)])            sent symbols only, else 0
+    m_F(j) = ffe_adapt[B(j + 1 - D_F)] * ffe_adapt[B(j)]
+    m_B(j) = dfe_adapt[B(j + 1 - D_B)] * dfe_adapt[B(j)]
+    cacc(j+1) = sat20(cacc(j) + m_F(j) * u(j + 1 - D_F))
+    bacc(j+1) = sat18(bacc(j) - m_B(j) * w(j + 1 - D_B))
 
 Symbol j uses c(j) and b(j), and an index below 0 gives no update. Symbol j's error therefore first
 affects symbol j + 16. The delay counts symbols, not cycles, so pending updates are held across the
-gaps between blocks until the symbols that must see them. The adapt bits and steps are static while
-traffic runs. A tap write takes effect for the next symbol that enters the FFE.
+gaps between blocks until the symbols that must see them. An update keeps the step of the block
+that built it, also when it lands in the next block. It is applied only when adaptation is on for
+both the block that built it and the block in which it lands. Updates still waiting across a gap
+are therefore dropped once adaptation has been switched off, and a tap written in that gap keeps
+its value. Both equalizers see one CONTROL value per block, because the feedback equalizer takes
+its copy from the block as it arrives and not from the register. Release 1.0 used the adapt bits
+as they stood at each update and allowed CONTROL writes only while no block was between the IFFT
+and dec_last. A tap write takes effect for the next symbol that enters the FFE.
 
 Snapshot
 --------
