@@ -383,8 +383,11 @@ for {set index 0} {$index < $scan::chain_count} {incr index} {
   lappend chain_lines [join $line " "]
 }
 
-# Ties and nets left without loads
-foreach net [lsort -unique $scan::replaced] {
+# Ties and nets left without loads, taken by name. Sorting the handles would
+# order them by address, and the freed database IDs, which the next stage's
+# buffers reuse, would then differ from run to run.
+foreach name [lsort -unique [lmap net $scan::replaced {$net getName}]] {
+  set net [$block findNet $name]
   if {[llength [scan::loads $net]] > 0 || [llength [$net getBTerms]] > 0} {
     continue
   }
