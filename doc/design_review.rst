@@ -5,8 +5,10 @@ The plan's review worked concrete cases through the plan and recomputed its budg
 to R16. A second review of the plan found S1 to S4. Each row gives the failing case, its severity,
 the fix now in the specification or the reason for none, and what covers it with its result. Bench
 runs are named as in the specification, sign-off checks by the names the sign-off command uses, and
-other runs by their records. The early sign-off checks ran with ``signoff run --early`` on the
-placed database of run placement_ifft_pipelined. A finding whose check has not run says so.
+other runs by their records. Sign-off passed in run release_1.0 (``signoff run --release``,
+SIGNOFF PASS) on the routed database of run closure_signoff, whose figures run release_signoff
+records. The early checks ran with ``signoff run --early`` on the placed database that CI builds
+(run stitched_placement). A finding that no run covers says so.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +27,8 @@ placed database of run placement_ifft_pipelined. A finding whose check has not r
      - Four slots (both halves of each SRAM) with Gray-coded counts, and an admission rule that
        raises in_ready for a first beat only when the block's read will start within 45 cycles.
      - ``workload`` and its runs at phase offsets, with a bursting source and with drift: pass,
-       1.5 samples a cycle and 187 cycles worst (run bench)
+       1.5 samples a cycle and 187 cycles worst (run bench and release_signoff's record).
+       Sign-off ``goals``: pass (release_1.0)
    * - R2
      - At FFT_POINTS = 128 the latency is about 290 cycles against 208 and the banks need 64 words.
        At 32 the slice gives 1.0 samples a cycle against 1.5.
@@ -40,46 +43,51 @@ placed database of run placement_ifft_pipelined. A finding whose check has not r
      - Serious
      - The BANK_SWAP response waits for the swap, which is immediate when the filter is idle.
        STATUS shows the active bank. Coefficient writes are read-modify-writes (S2).
-     - ``bank_swap``: pass
+     - ``bank_swap``: pass (runs bench and release_1.0)
    * - R4
      - The mirrored IFFT delivers y[n] with y[n + 32], and the reorder to time order (about 17
        cycles) was missing from the latency table.
      - Minor
      - The reorder is in the plan (about 620 flops), and the budget is 204 of 208 cycles.
-     - ``workload`` latency: pass, 185 cycles worst (186 after the IFFT gained two cycles)
+     - ``workload`` latency: pass, 187 cycles worst (run bench and release_signoff's record)
    * - R5
      - Periods written as 941.18 and 1,882.35 ps miss 2:1 by 0.01 ps, and the timer finds a 0.01 ps
        window on every path between cfg_clk and dsp_clk.
      - Serious
      - Both SDC periods come from one variable.
-     - Early ``sdc``, ``constrained`` and ``exceptions``: pass in every mode. Sign-off ``slack``:
-       not run yet. The flow's placed report gives +289 ps on the cfg_clk to dsp_clk paths (run
-       placement_ifft_pipelined).
+     - Sign-off ``sdc``, ``constrained``, ``exceptions`` and ``slack``: pass in every mode
+       (release_1.0, slack 54 of 54 items). The worst func setup at SS is +12.8 ps
+       (release_signoff), and the clock balance reads cfg_clk to dsp_clk hold at FF +23.9 ps and
+       dsp_clk to cfg_clk +14.3 ps (closure_signoff).
    * - R6
      - 3% of 941.18 ps is 28.24 ps and of 1,882.35 ps 56.47 ps, under the locked 28.3 and 56.5 ps.
      - Serious
      - The SDCs write the locked figures 28.3, 48, 56.5 and 300 ps.
-     - Early ``sdc`` in every mode: pass
+     - Sign-off ``sdc`` in every mode: pass (release_1.0). Early ``sdc``: 35 of 35 items (run
+       stitched_placement)
    * - R7
      - in_rst_n falling just after an in_clk edge leaves the registered in_ready high for the next
        edge, which takes a beat that the buffer in reset drops. The AXI readies fail the same way.
      - Serious
      - Each ready output is gated by its domain's synchronized reset.
-     - ``reset_dsp``, ``reset_in`` and ``reset_cfg``: pass. ``reset_dsp`` first failed on an error in
-       the interface specification about the decision outputs' reset edge, which is fixed there.
+     - ``reset_dsp``, ``reset_in`` and ``reset_cfg``: pass (runs bench and release_1.0).
+       ``reset_dsp`` first failed on an error in the interface specification about the decision
+       outputs' reset edge, which is fixed there.
    * - R8
      - A request held for one cfg_clk cycle is seen at two dsp_clk edges, so a clearing write or a
        coefficient write acts twice.
      - Minor
      - Requests and responses pass as toggles.
-     - ``axi``: pass
+     - ``axi``: pass (runs bench and release_1.0)
    * - R9
      - In capture the AXI slave runs on scan_clk and the register file on dsp_clk. Clock groups
        remove the bound that sign-off requires, and the crossings appear unsynchronized.
      - Serious
      - ``set_max_delay -ignore_clock_latency`` 0.94 ns with ``set_false_path -hold``, the tester
        rule as the reason, and crossing entries for capture only.
-     - Early ``constrained`` and ``exceptions`` in capture: pass. ``crossings``: not run yet.
+     - Sign-off ``constrained``, ``exceptions`` and ``crossings``: pass (first_signoff and
+       release_1.0). Early ``constrained`` 26 of 26 and ``exceptions`` 3 of 3 items (run
+       stitched_placement). Capture-mode timing: CAPTURE TIMING PASS (release_signoff)
    * - R10
      - scan_in and scan_out timed on scan_clk in func leave a 118 ps window against dsp_clk through
        the unconditional SI arc, about -2.9 ns of slack. scan_pulses_* into the OCC counters fail
@@ -87,43 +95,49 @@ placed database of run placement_ifft_pipelined. A finding whose check has not r
      - Serious
      - In func and capture the scan ports are timed against their chain head's or tail's clock, with
        heads and tails by the test pins. scan_pulses_* are static inputs with a bound.
-     - Early ``sdc`` in all three modes: pass. ``slack``: not run yet.
+     - Sign-off ``sdc`` and ``slack`` in all three modes: pass (release_1.0, slack 54 of 54 items).
+       Worst setup at SS is +12.8 ps in func and capture and +376.2 ps in shift, and worst hold
+       +0.8 ps in shift at FF (release_signoff)
    * - R11
      - scan_mode rising 200 ps into a high phase of dsp_clk flips the mux with the gate open and
        leaves a 200 ps runt on every dsp flop.
      - Serious
      - scan_en and scan_mode pass the OCC's synchronizer, the gate closes on a registered enable
        before the mux can move, and the tester changes scan_mode only while scan_en is low.
-     - OCC zero-delay netlist simulation: pass, 300 seeded sessions. ``test_mode`` checks the pulse
-       counts at the ports.
+     - OCC zero-delay simulation of the routed netlist: OCC SIM PASS (release_signoff).
+       ``test_mode`` checks the pulse counts at the ports: pass (runs bench and release_1.0)
    * - R12
      - Yosys ties an inferred clock gate's SE low, so in shift the registers behind it clock only
        when their enable happens to be 1, and their chains corrupt.
      - Minor
      - The scan step reconnects every SE to scan_en.
-     - Scan shift simulation through every chain of the stitched placed netlist: pass, 24 chains
-       of 305 to 306 flops
+     - Scan shift simulation through every chain of the routed netlist: SCAN PASS, 24 chains of
+       319 to 320 flops, 360 shifts (release_signoff)
    * - R13
      - A flow SDC with scan_mode at 0 holds the OCC gates' enables at 1, the flow's timer passes no
        edge, and both fast domains go untimed and unrepaired.
      - Minor
      - The flow SDC leaves scan_mode and scan_en free. Only the sign-off SDCs hold them.
-     - CI runs the early ``constrained`` check on the flow's placed database: pass
+     - CI runs the early ``constrained`` check on the flow's placed database: pass, 26 of 26 items
+       (run stitched_placement). A rehearsal of CI before the release passed (release_1.0)
    * - R14
      - Insertion through the OCC gate and mux, a root buffer, two trunk levels, two gating levels
        and a leaf comes to about 454 ps with RVT clock cells and 357 ps with LVT, against 350 ps.
      - Serious
      - SLVT clock cells, one gating level, gated nets listed for the tree builder, and a budget of
        70, 110, 120 and 50 ps.
-     - Run trial_clock_tree: skew passes (69 ps on dsp_clk), but the dsp_clk insertion of 417 ps
-       misses 350 ps. Open. Sign-off ``clocks``: not run yet.
+     - Run trial_clock_tree missed at 417.4 ps and first_signoff's routed tree at 359.1 ps. With
+       the clock ports' nets unbuffered (clock_port_trial), the routed tree passes: dsp_clk 248.7
+       to 299.9 ps with 51.2 ps of skew at SS, in_clk at most 201.9 ps and cfg_clk 304.3 ps
+       (release_signoff, CHECK CLOCKS PASS). Sign-off ``clocks``: pass (release_1.0)
    * - R15
      - Two regions of the first map start at about 65% while the south-west holds only the input
        buffer at 16%.
      - Minor
      - Regions sized from the unit estimates, each starting near 54% on the planned outline.
      - Run placement_ifft_pipelined on the larger outline: 40%, 48% and 40% of each region's
-       core, pass
+       core, pass. The regions were not measured again on the freeze outline, since the floorplan
+       and layout checks read only the whole L core (53.8% before repair in first_signoff).
    * - R16
      - The locked cells of 100,000 let the synthesized netlist hold 150,000 cells against the
        planned 50,000.
@@ -131,8 +145,9 @@ placed database of run placement_ifft_pipelined. A finding whose check has not r
      - No change. The limit is a ceiling at twice the estimate, because synthesis settings alone
        move the count by half. The first synthesis corrects the planned size, and the outline joins
        the locked limits at RTL freeze and binds the area.
-     - 73,773 cells (run first_synthesis), then 64,851 (run placement_ifft_pipelined), both under
-       the ceiling. Sign-off ``size`` and the die area goal at freeze: not run yet.
+     - 73,773 cells (run first_synthesis), then 64,750 in the synthesis of run closure_signoff,
+       both under the ceiling. Sign-off ``size`` and the die area goal: pass, 23,514.7 um2 against
+       23,515 um2 (release_1.0, figure die_area_um2 of release_signoff's record).
    * - S1
      - A dsp reset alone leaves the in side and the AXI slave unaware. The writer keeps filling
        slots that the cleared reader no longer counts, so afterwards the reader takes stale slots
@@ -143,7 +158,10 @@ placed database of run placement_ifft_pipelined. A finding whose check has not r
        slot-count ends completes. While the dsp domain is in reset the AXI readies are low, open
        transfers end with SLVERR and both toggle ends are cleared. A cfg reset clears the register
        file's toggles.
-     - ``reset_dsp``, ``reset_in`` and ``reset_cfg``: pass
+     - ``reset_dsp``, ``reset_in`` and ``reset_cfg``: pass (runs bench and release_1.0). The routed
+       netlist's four-state run found the clear handshake's acknowledge without a reset, which it
+       now has, and ``test_mode`` steps a dsp reset to check it (run reader_reset). XCHECK PASS on
+       the routed netlist (release_signoff)
    * - S2
      - A staging register commits a coefficient word only when its second half is written.
        Software that changes COEF[5] alone never changes the bank, and a later write to another
@@ -151,7 +169,8 @@ placed database of run placement_ifft_pipelined. A finding whose check has not r
      - Serious
      - Each coefficient write is a read-modify-write of the shadow word, and changes its own
        coefficient and no other.
-     - ``bank_swap`` with single-coefficient writes and read-back, and ``axi``: pass
+     - ``bank_swap`` with single-coefficient writes and read-back, and ``axi``: pass (runs bench
+       and release_1.0)
    * - S3
      - A reset asserted asynchronously reaches the ready gates anywhere in the cycle. in_rst_n
        falling 100 ps before an in_clk edge drops in_ready inside the source's setup window, so the
@@ -161,8 +180,9 @@ placed database of run placement_ifft_pipelined. A finding whose check has not r
      - Both edges of each reset pass two plain flops. The domain reset is a register, so every
        ready changes only on a clock edge and falls at the edge at which its logic enters reset.
        scan_mode bypasses the synchronizer.
-     - ``reset_dsp``, ``reset_in`` and ``reset_cfg`` with synchronized assertion: pass.
-       ``test_mode`` checks the scan_mode bypass. Sign-off ``crossings``: not run yet.
+     - ``reset_dsp``, ``reset_in`` and ``reset_cfg`` with synchronized assertion: pass (runs bench
+       and release_1.0). ``test_mode`` checks the scan_mode bypass. Sign-off ``crossings``: pass
+       (first_signoff and release_1.0)
    * - S4
      - Counting 16 beats with no rule for in_last, one short block from the source, or a source
        that resumes mid-block after an in reset, leaves every later block built from the tail of one
@@ -171,4 +191,4 @@ placed database of run placement_ifft_pipelined. A finding whose check has not r
      - in_last ends a block. A short block is discarded, and a 16th beat without in_last discards
        the block and drops beats through the next in_last. Each discard counts in FRAME_ERRORS.
      - ``reset_in`` with the source mid-block, and ``stalls`` with a short and a long block:
-       pass
+       pass (runs bench and release_1.0)

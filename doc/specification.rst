@@ -739,7 +739,7 @@ with a synchronizer model that adds a random cycle).
      - at most 198
 
 The budget leaves 4 cycles of margin. The testbench's workload runs measure the whole path on
-every block: the worst block took 186 cycles (figure bench_block_latency_cycles, run
+every block: the worst block took 187 cycles (figure bench_block_latency_cycles, run
 ``test=workload`` of ``signoff --only bench``).
 
 Timing
