@@ -358,10 +358,11 @@ CONTROL may be written at any time, also while blocks stream. A write takes effe
 at the first dsp_clk rising edge after the cfg_clk edge at which the later of its AW and W transfers
 is taken, provided no read is open, and a read returns the new value from that edge on. The
 equalizers read CONTROL once per block, at the dsp_clk edge at which the block's first kept pair
-enters the FFE, which is 38 dsp_clk cycles before the edge that presents the block's dec_last. Every
-symbol of the block is equalized, sliced and adapted with the value read there. An LMS update keeps
-the step of the block whose symbol built it, and it is applied only when the adapt bit is set both
-for that block and for the block in which it lands, as the specification's LMS equations give.
+enters the FFE (the edge that ends the cycle in which the IFFT presents it). That edge comes 37
+dsp_clk cycles before the edge that presents the block's dec_last. Every symbol of the block is
+equalized, sliced and adapted with the value read there. An LMS update keeps the step of the block
+whose symbol built it, and it is applied only when the adapt bit is set both for that block and for
+the block in which it lands, as the specification's LMS equations give.
 
 A BANK_SWAP write with bit 0 = 1 is answered only once the swap has taken effect, at once when no
 block is in the filter and otherwise between the current block and the next. Every COEF write

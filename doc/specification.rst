@@ -1045,6 +1045,50 @@ twelve runs.
      - Input stalls, a short and a long block and the recovery from them, then a long pause inside
        a block.
 
+Release 1.1 has its own bench, the patched copy that ``make control-src`` writes from
+``eco/control.patch``. It keeps twelve runs. The ``stalls`` run becomes ``control``, and two
+other runs gain checks of the per-block CONTROL. The bench places every CONTROL write from the
+port timing alone. A write takes effect one dsp_clk edge after the cfg_clk edge that took its later
+half, and a block reads CONTROL 37 cycles before its dec_last, as the interface specification
+states. A write that did not reach the block it was meant for fails the run. The model takes each
+block's CONTROL at that block's entry, and its arithmetic is held to the generated CONTROL case
+(``tests/cases/control_*``, listed in ``control_cases.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What release 1.1 adds
+   * - ``control``
+     - The CONTROL case in back-to-back traffic. Steps go from acquisition to tracking and back,
+       and each equalizer's adaptation goes off and on between neighbouring blocks of both
+       parities. Each write takes effect one or two cycles after the entry of the block before
+       the one it is meant for. In a pause after an adapting block, both adapt bits go to 0 and
+       three taps are written (review finding E1), and after two more blocks the taps must still
+       read as written. Decisions and taps must match the model and the case file. The run then
+       repeats release 1.0's ``stalls``.
+   * - ``axi``
+     - CONTROL writes that take effect in the cycle before a block's entry and at the edge of its
+       entry. The first must reach that block, the second only the next one. A burst can serve
+       only one of the two, so bursts start at new phases until both have been made.
+   * - ``reset_dsp``
+     - A CONTROL write in traffic before the first reset. At the second reset a CONTROL value is
+       pending that no block has read, and the blocks after the reset must run with CONTROL's
+       reset value and leave the taps at theirs.
+
+The patched RTL also asserts in ``rxeq_in_reader`` that the reader state (acknowledge, restart)
+changes one bit at a time, and every run checks it.
+
+On the release 1.1 RTL every run passes. The first version of the interface specification put a
+block's entry 38 cycles before its dec_last, and the ``axi`` run then failed at the write on the
+edge of entry. The FFE takes its copies at the edge that ends the cycle in which the IFFT presents
+the block's first kept pair, 37 cycles before dec_last, so the interface specification was
+corrected, and the bench with it. The 27 faults in ``tests/faults/control_*.patch`` break every new or changed
+statement of the RTL patch except the reset values of the per-block copies, and each turns the
+``control`` run from pass to fail. Those reset values have no fault, because every copy is loaded
+as its block enters, before any update reads it.
+
 The bench results come from ``signoff run`` with ``--only lock,design,bench,coverage,mutants``
 (run bench).
 

@@ -16,3 +16,89 @@ $(CONTROL_SRC)/.patched: $(CONTROL_PATCH) $(wildcard rtl/*.sv tb/*.sv tb/models/
 	cp -r rtl tb $(CONTROL_SRC)/
 	patch -p1 -s -d $(CONTROL_SRC) --no-backup-if-mismatch < $(CONTROL_PATCH)
 	touch $@
+
+# Synthesis of the patched copy, the same way as 1.0. Equivalence compares the
+# ECO's netlist with it.
+CONTROL_VARIANT = control
+CONTROL_RESULTS = $(FLOW_BUILD)/results/asap7/rxeq_slice/$(CONTROL_VARIANT)
+CONTROL_REPORTS = $(FLOW_BUILD)/reports/asap7/rxeq_slice/$(CONTROL_VARIANT)
+CONTROL_LOGS = $(FLOW_BUILD)/logs/asap7/rxeq_slice/$(CONTROL_VARIANT)
+
+.PHONY: control-synth
+
+control-synth: $(CONTROL_RESULTS)/1_2_yosys.v
+
+$(CONTROL_RESULTS)/1_2_yosys.v: $(CONTROL_SRC)/.patched
+	$(ORFS) FLOW_VARIANT=$(CONTROL_VARIANT) RTL_FILES="$(addprefix $(CONTROL_SRC)/,$(RTL_FILES))" synth
+
+# The ECO on the 1.0 routed database: edit and place, route, time by mode,
+# Vt repair, then ORFS's final report and GDS as the variant control
+CONTROL_FROM = $(ECO_RESULTS)
+CONTROL_OPENROAD = FLOW_HOME=$(FLOW_HOME) CONTROL_INPUT=$(CONTROL_FROM) CONTROL_OUTPUT=$(CONTROL_RESULTS) \
+	$(OPENROAD_EXE) -exit -no_splash -threads $(FLOW_CORES)
+CONTROL_MODES = func shift capture
+
+.PHONY: control control-edit control-route control-timing
+
+control: $(CONTROL_RESULTS)/1_2_yosys.v $(CONTROL_RESULTS)/6_final.gds
+
+control-edit: $(CONTROL_RESULTS)/6_0_edit.odb
+
+control-route: $(CONTROL_RESULTS)/6_0_route.odb
+
+$(CONTROL_RESULTS)/6_0_edit.odb: $(CONTROL_FROM)/6_final.odb eco/control_edit.tcl eco/control_lib.tcl flow/scan_lib.tcl
+	mkdir -p $(CONTROL_RESULTS) $(CONTROL_REPORTS) $(CONTROL_LOGS)
+	$(CONTROL_OPENROAD) eco/control_edit.tcl > $(CONTROL_LOGS)/6_0_edit.log 2>&1 \
+	  || { grep -E '^(\[ERROR|Error|control)' $(CONTROL_LOGS)/6_0_edit.log; exit 1; }
+	grep -E '^control: [0-9]' $(CONTROL_LOGS)/6_0_edit.log
+
+$(CONTROL_RESULTS)/6_0_route.odb: $(CONTROL_RESULTS)/6_0_edit.odb eco/control_route.tcl
+	rm -f $(CONTROL_LOGS)/6_0_route.log
+	CONTROL_LOG=$(CONTROL_LOGS)/6_0_route.log $(CONTROL_OPENROAD) eco/control_route.tcl \
+	  > $(CONTROL_LOGS)/6_0_route.log 2>&1 \
+	  || { grep -E '^(\[ERROR|Error|control)' $(CONTROL_LOGS)/6_0_route.log; exit 1; }
+	grep -E '^control' $(CONTROL_LOGS)/6_0_route.log
+
+# Slack in every mode at SS and FF, from one extraction
+control-timing: $(CONTROL_RESULTS)/6_0_route.odb eco/control_timing.tcl
+	CONTROL_DB=$< CONTROL_SPEF=$(CONTROL_REPORTS)/control_route.spef CONTROL_MODE=extract CONTROL_REPORT=/dev/null \
+	  $(CONTROL_OPENROAD) eco/control_timing.tcl > $(CONTROL_LOGS)/6_0_extract.log 2>&1
+	for mode in $(CONTROL_MODES); do \
+	  CONTROL_DB=$< CONTROL_SPEF=$(CONTROL_REPORTS)/control_route.spef CONTROL_MODE=$$mode \
+	    CONTROL_REPORT=$(CONTROL_REPORTS)/control_route_$$mode.rpt \
+	    $(CONTROL_OPENROAD) eco/control_timing.tcl > $(CONTROL_LOGS)/6_0_timing_$$mode.log 2>&1 & \
+	done; wait
+	head -q -n 8 $(addprefix $(CONTROL_REPORTS)/control_route_,$(addsuffix .rpt,$(CONTROL_MODES)))
+
+# Vt repair: hold candidates in every mode, their setup slack in func and
+# capture, then the swaps
+CONTROL_SPEF = $(CONTROL_REPORTS)/control_route.spef
+CONTROL_LIST = $(CONTROL_REPORTS)/control_hold
+
+$(CONTROL_RESULTS)/6_1_fill.odb: $(CONTROL_RESULTS)/6_0_route.odb eco/control_repair.tcl eco/control_timing.tcl
+	CONTROL_DB=$< CONTROL_SPEF=$(CONTROL_SPEF) CONTROL_MODE=extract CONTROL_REPORT=/dev/null \
+	  $(CONTROL_OPENROAD) eco/control_timing.tcl > $(CONTROL_LOGS)/6_1_extract.log 2>&1
+	for mode in $(CONTROL_MODES); do \
+	  CONTROL_STEP=hold CONTROL_MODE=$$mode CONTROL_DB=$< CONTROL_SPEF=$(CONTROL_SPEF) CONTROL_LIST=$(CONTROL_LIST)_$$mode.txt \
+	    $(CONTROL_OPENROAD) eco/control_repair.tcl > $(CONTROL_LOGS)/6_1_hold_$$mode.log 2>&1 & \
+	done; wait
+	cat $(addprefix $(CONTROL_LIST)_,$(addsuffix .txt,$(CONTROL_MODES))) > $(CONTROL_LIST).txt
+	grep -h '^control' $(addprefix $(CONTROL_LOGS)/6_1_hold_,$(addsuffix .log,$(CONTROL_MODES)))
+	for mode in func capture; do \
+	  CONTROL_STEP=setup CONTROL_MODE=$$mode CONTROL_DB=$< CONTROL_SPEF=$(CONTROL_SPEF) CONTROL_LIST=$(CONTROL_LIST).txt \
+	    $(CONTROL_OPENROAD) eco/control_repair.tcl > $(CONTROL_LOGS)/6_1_setup_$$mode.log 2>&1 & \
+	done; wait
+	test -f $(CONTROL_LIST).txt.func && test -f $(CONTROL_LIST).txt.capture
+	cat $(CONTROL_LIST).txt.func $(CONTROL_LIST).txt.capture \
+	  | awk '!($$1 in worst) || $$2 < worst[$$1] {worst[$$1] = $$2} END {for (name in worst) print name, worst[name]}' \
+	  | sort > $(CONTROL_LIST)_setup.txt
+	CONTROL_STEP=swap CONTROL_DB=$< CONTROL_LIST=$(CONTROL_LIST)_setup.txt \
+	  $(CONTROL_OPENROAD) eco/control_repair.tcl > $(CONTROL_LOGS)/6_1_swap.log 2>&1 \
+	  || { grep -E '^(\[ERROR|Error)' $(CONTROL_LOGS)/6_1_swap.log; exit 1; }
+	grep -E '^control' $(CONTROL_LOGS)/6_1_swap.log
+
+# The stock final report and GDS, with the synthesis of the patched copy and
+# the chains as the edit left them
+$(CONTROL_RESULTS)/6_final.gds: $(CONTROL_RESULTS)/6_1_fill.odb
+	cp $(CONTROL_FROM)/scan_excluded.txt $(CONTROL_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(CONTROL_VARIANT) do-6_report do-gds

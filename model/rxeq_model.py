@@ -346,7 +346,11 @@ FFE_RESET_TAPS = (0, 0, 0, 512, 0, 0, 0)
 
 
 class Equalizer:
-    """FFE, DFE and slicer with delayed LMS; taps read back as c(j) for the next symbol j to enter (trace: list to log symbols)."""
+    """FFE, DFE and slicer with delayed LMS; taps read back as c(j) for the next symbol j to enter (trace: list to log symbols).
+
+    ffe_adapt, dfe_adapt, ffe_step and dfe_step are the CONTROL register. Each block takes its own copy
+    (block_control) as it starts, and every update keeps the copy of the block that built it.
+    """
 
     def __init__(self):
         self.ffe_accumulators = [tap << ACCUMULATOR_SHIFT for tap in FFE_RESET_TAPS]
@@ -355,6 +359,7 @@ class Equalizer:
         self.dfe_adapt = False
         self.ffe_step = 11
         self.dfe_step = 11
+        self.block_control = (False, False, 11, 11)
         self.symbol_index = 0
         self.updates = {}
         self.trace = None
@@ -372,11 +377,15 @@ class Equalizer:
         self.dfe_accumulators[index] = to_signed(value & 0x3FF, 10) << ACCUMULATOR_SHIFT
 
     def _apply_update(self, source):
-        ffe_update, dfe_update = self.updates.pop(source, (None, None))
-        if ffe_update is not None and self.ffe_adapt:
+        """Update of symbol source, applied only if adaptation is on for its own block and this one (m_F, m_B)."""
+        if source not in self.updates:
+            return
+        ffe_update, dfe_update, source_ffe_adapt, source_dfe_adapt = self.updates.pop(source)
+        ffe_adapt, dfe_adapt = self.block_control[:2]
+        if source_ffe_adapt and ffe_adapt:
             self.ffe_accumulators = [sat(accumulator + update, FFE_ACCUMULATOR_BITS)
                                      for accumulator, update in zip(self.ffe_accumulators, ffe_update)]
-        if dfe_update is not None and self.dfe_adapt:
+        if source_dfe_adapt and dfe_adapt:
             self.dfe_accumulators = [sat(accumulator - update, DFE_ACCUMULATOR_BITS)
                                      for accumulator, update in zip(self.dfe_accumulators, dfe_update)]
 
@@ -394,11 +403,13 @@ class Equalizer:
             self.trace.append({"index": self.symbol_index, "ffe_taps": c, "dfe_taps": b, "z": z, "v": v,
                                "symbol": sym, "error": error, "reliability": reliability, "sent": sent})
 
-        # LMS terms of sent symbols, applied D symbols later
+        # LMS terms of sent symbols, applied D symbols later with this block's steps and adapt bits
         if sent:
+            ffe_adapt, dfe_adapt, ffe_step, dfe_step = self.block_control
             self.updates[self.symbol_index] = (
-                [rshift(error * sample, self.ffe_step) for sample in window],
-                [rshift(error * level_1, self.dfe_step), rshift(error * level_2, self.dfe_step)])
+                [rshift(error * sample, ffe_step) for sample in window],
+                [rshift(error * level_1, dfe_step), rshift(error * level_2, dfe_step)],
+                ffe_adapt, dfe_adapt)
         self.symbol_index += 1
         self._apply_update(self.symbol_index - LMS_DELAY)
         return sym, reliability, level
@@ -407,6 +418,9 @@ class Equalizer:
         """Decisions (symbol, reliability, last) of the 24 sent symbols of one block."""
         if len(kept) != KEPT_COUNT:
             raise ValueError("a block has 58 kept samples")
+
+        # CONTROL as the block's first kept pair enters the FFE
+        self.block_control = (self.ffe_adapt, self.dfe_adapt, self.ffe_step, self.dfe_step)
         decisions = []
         level_1 = level_2 = 0
         for k in range(SYMBOLS_PER_BLOCK):
@@ -727,6 +741,34 @@ def _self_test():
     taps = [(entry["ffe_taps"], entry["dfe_taps"]) for entry in equalizer.trace]
     first_change = next(j for j in range(1, len(taps)) if taps[j] != taps[0])
     check("LMS delay of 16 symbols", abs(first_change - (WARM_UP_SYMBOLS + LMS_DELAY)), 0)
+
+    # per-block CONTROL: block 1's last 15 updates land in block 2 with block 1's step, and only
+    # when both blocks adapt
+    def two_blocks(first, second, tap_write=None):
+        equalizer = Equalizer()
+        equalizer.write_dfe_tap(0, 20)
+        equalizer.ffe_adapt, equalizer.dfe_adapt, equalizer.ffe_step, equalizer.dfe_step = first
+        equalizer.trace = []
+        equalizer.block(kept)
+        equalizer.ffe_adapt, equalizer.dfe_adapt, equalizer.ffe_step, equalizer.dfe_step = second
+        if tap_write is not None:
+            equalizer.write_ffe_tap(3, tap_write)
+        written = (equalizer.ffe_taps(), equalizer.dfe_taps())
+        equalizer.block(kept)
+        return equalizer, written
+
+    last_borrowed = SYMBOLS_PER_BLOCK + LMS_DELAY + 1
+    mixed, _ = two_blocks((True, True, 2, 3), (True, True, 9, 9))
+    same, _ = two_blocks((True, True, 2, 3), (True, True, 2, 3))
+    other, _ = two_blocks((True, True, 9, 9), (True, True, 9, 9))
+    taps_of = lambda equalizer: [(e["ffe_taps"], e["dfe_taps"]) for e in equalizer.trace[:last_borrowed + 1]]
+    step_ok = taps_of(mixed) == taps_of(same) and taps_of(mixed) != taps_of(other)
+    check("update keeps its source block's step", 0 if step_ok else 1, 0)
+    held, written = two_blocks((True, True, 2, 3), (False, False, 2, 3), tap_write=0x200)
+    moved, _ = two_blocks((True, True, 2, 3), (True, False, 2, 3), tap_write=0x200)
+    adapt_ok = (held.ffe_taps(), held.dfe_taps()) == written and moved.ffe_taps() != written[0]
+    adapt_ok &= moved.dfe_taps() == written[1]
+    check("update lands only where both blocks adapt", 0 if adapt_ok else 1, 0)
 
     # snapshot packing
     snapshot = Snapshot()

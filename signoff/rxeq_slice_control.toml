@@ -97,3 +97,104 @@ sdc = ["constraints/capture.sdc"]
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# The ECO starts from release 1.0's routed database, as make rebuilds it
+[frozen]
+start = "build/flow/results/asap7/rxeq_slice/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 is a functional ECO on release 1.0's routed database: new cells go to free sites and no 1.0 cell moves"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Each new or changed line of the release 1.1 RTL, broken on the patched copy that make control-src
+# writes. A reset value of a per-block copy has no fault here: every copy is loaded as its block
+# enters, before any update reads it.
+
+# Faults in the FFE's per-block CONTROL copies
+[[fault]]
+patch = "tests/faults/control_ffe_adapt_every_pair.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_ffe_adapt_previous_from_register.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_ffe_adapt_wrong_field.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_ffe_dfe_adapt_every_pair.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_ffe_dfe_adapt_wrong_field.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_ffe_dfe_flag_every_cycle.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_ffe_dfe_flag_from_register.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_ffe_dfe_step_every_pair.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_ffe_dfe_step_wrong_field.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_ffe_drop_landing_adapt.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_ffe_drop_source_adapt.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_ffe_source_adapt_swapped.patch"
+fails = "bench"
+
+# Faults in the feedback equalizer's adapt bits
+[[fault]]
+patch = "tests/faults/control_dfe_adapt_even_stuck.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_dfe_adapt_odd_stuck.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_dfe_adapt_parity_inverted.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_dfe_adapt_stage_early.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_dfe_source_adapt_swapped.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_dfe_tap1_drop_landing_adapt.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_dfe_tap1_drop_source_adapt.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_dfe_tap2_drop_landing_adapt.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_dfe_tap2_drop_source_adapt.patch"
+fails = "bench"
+
+# Faults in the top-level wiring of the block's feedback settings
+[[fault]]
+patch = "tests/faults/control_slice_dfe_adapt_from_register.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_slice_dfe_flag_open.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_slice_dfe_step_from_register.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_slice_dfe_step_open.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_slice_ffe_dfe_adapt_wrong.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/control_slice_ffe_dfe_step_wrong.patch"
+fails = "bench"
