@@ -495,6 +495,9 @@ proc control::place_added {} {
       $inst setPlacementStatus LOCKED
     }
   }
+  # Two empty sites on either side of each new cell keep the pin access of
+  # its 1.0 neighbours, which the router keeps from the first route.
+  set_placement_padding -left 2 -right 2 -instances [get_cells [lmap inst $added {$inst getName}]]
   detailed_placement
   foreach inst [$block getInsts] {
     if {[dict exists $status [$inst getName]]} {

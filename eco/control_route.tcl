@@ -53,7 +53,7 @@ set rerouted $nets
 set attempts 0
 while {1} {
   set log_start [file size $log]
-  if {![catch {timed detailed_route -output_drc $output/control_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  if {![catch {timed detailed_route -output_drc $output/control_route_drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1} message]} {
     break
   }
   if {![string match *DRT-1231* $message] || [incr attempts] > 3} {
