@@ -70,6 +70,11 @@ clean:
 	rm -rf build/*
 
 include flow/flow.mk
+
+# ORFS's makefile is not safe under make -j, so below a parallel make it runs
+# serially
+ORFS += -j1
+
 include flow/eco.mk
 include eco/control.mk
 
