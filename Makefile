@@ -9,15 +9,21 @@ JOBS ?= 8
 # built with 10.
 FLOW_CORES ?= 10
 
-.PHONY: all cases check test test-control early signoff own-checks unit checks clean
+.PHONY: all cases check benches test test-control early signoff own-checks unit checks clean
 
 all: cases finish eco control views
 
 cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
 
-# What CI runs on every landing, the two bench runs beside the placement
-check: test test-control place early check-floorplan
+# What CI runs on every landing: the benches of both configurations, one
+# after the other, beside the placement. Two mutant runs side by side clash in
+# the sign-off command, which reads its mutated.json by a relative path.
+check: benches place early check-floorplan
+
+benches: control-src
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test -j $(JOBS)
+	$(SIGNOFF) run $(CONTROL_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test_control -j $(JOBS)
 
 check-floorplan: place
 
