@@ -17,8 +17,8 @@ cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
 
 # What CI runs on every landing: the benches of both configurations, one
-# after the other, beside the placement. Two mutant runs side by side clash in
-# the sign-off command, which reads its mutated.json by a relative path.
+# after the other, beside the placement. Side by side, the two mutant checks
+# stopped once in the sign-off command (mutated.json not found).
 check: benches place early check-floorplan
 
 benches: control-src

@@ -151,13 +151,19 @@ diff -ruN a/rtl/rxeq_ffe.sv b/rtl/rxeq_ffe.sv
 diff -ruN a/rtl/rxeq_in_reader.sv b/rtl/rxeq_in_reader.sv
 --- a/rtl/rxeq_in_reader.sv
 +++ b/rtl/rxeq_in_reader.sv
-@@ -100,6 +100,10 @@
+@@ -100,6 +100,16 @@
    assign reader_state = {ack, restart};
    assign normal       = ~ack & ~restart;
  
-+  // One synchronizer carries both bits, so the in side could see a false state mid-change
-+  reader_state_one_bit: assert property (@(posedge clock) (reader_state ^ $past(reader_state)) != 2'b11)
-+    else $error("reader state changed in both bits at once, from %b to %b", $past(reader_state), reader_state);
++  // One synchronizer carries both bits, so the in side could see a false state mid-change.
++  // The previous state is a named register, which only the assertion reads.
++  logic [1:0] reader_state_previous;
++
++  always_ff @(posedge clock)
++    reader_state_previous <= reader_state;
++
++  reader_state_one_bit: assert property (@(posedge clock) (reader_state ^ reader_state_previous) != 2'b11)
++    else $error("reader state changed in both bits at once, from %b to %b", reader_state_previous, reader_state);
 +
    // Read sequence
    logic       issued_valid;

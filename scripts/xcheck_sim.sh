@@ -108,8 +108,9 @@ PYTHON
            "$out/flavours.v" "${cell_models[@]}")
 fi
 
-# Compile and run
-iverilog -g2012 -o "$out/xcheck_tb.vvp" -s rxeq_xcheck_tb "${icarus_args[@]}" "${sources[@]}" \
+# Compile and run. Icarus has no concurrent assertions, and the bench runs the
+# RTL's assertions, so they are left out here.
+iverilog -g2012 -gno-assertions -o "$out/xcheck_tb.vvp" -s rxeq_xcheck_tb "${icarus_args[@]}" "${sources[@]}" \
   >"$out/compile.log" 2>&1 \
   || { grep -v "sorry" "$out/compile.log" | head -20; fail "compilation, see $out/compile.log"; }
 timeout 1200 vvp -n "$out/xcheck_tb.vvp" "${plusargs[@]}" +seed=1 >"$out/xcheck_sim.log" 2>&1
