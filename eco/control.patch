@@ -585,7 +585,7 @@ diff -ruN a/tb/rxeq_slice_tb.sv b/tb/rxeq_slice_tb.sv
  
      // A write with only its address taken is answered, with SLVERR, after its data follows
      fork
-@@ -1546,6 +1692,19 @@
+@@ -1546,6 +1692,37 @@
        end
      join
      first_access_after_dsp_reset();
@@ -602,10 +602,28 @@ diff -ruN a/tb/rxeq_slice_tb.sv b/tb/rxeq_slice_tb.sv
 +    for (int i = 0; i < 7; i++)
 +      check_register(FFE_TAP + 12'(4 * i), i == 3 ? 32'h200 : 32'h0);
 +
++    // A read taken at the first cfg_clk edge at which the dsp domain is in reset ends with
++    // SLVERR and data 0. The pin falls while cfg_clk is low, so that edge is the second cfg_clk
++    // edge after the fall, the first that the master's next transfer can meet.
++    @(posedge cfg_clk);
++    #(dsp_period / 4.0);
++    fork
++      pulse_reset("dsp", 24);
++      begin
++        logic [31:0] data;
++        int response;
++        @(negedge dsp_rst_n);
++        axi.read(ID, data, response);
++        if (response != SLVERR || data != 32'd0)
++          fail($sformatf("read taken as the dsp domain enters reset: response %0d, data %h", response, data));
++      end
++    join
++    first_access_after_dsp_reset();
++
      apply_setup(case_setup, 0);
      source_run = 1;
      credit = 0;
-@@ -1701,9 +1860,9 @@
+@@ -1701,9 +1878,9 @@
      @(posedge cfg_clk);
      #(drive_delay);
      axi.read(CONTROL, data, response);
@@ -617,7 +635,7 @@ diff -ruN a/tb/rxeq_slice_tb.sv b/tb/rxeq_slice_tb.sv
      write_register(COEF + 12'h28, 32'h0155_0622);
      check_register(COEF + 12'h28, bank_set[active_bank ^ 1].read_word(10));
      write_register(COEF + 12'h28, 32'h0000_0200);
-@@ -2044,6 +2203,19 @@
+@@ -2044,6 +2221,19 @@
        write_ordered(SNAP_CTRL, 32'h1, order, 1);
      check_register(STATUS, 32'(active_bank) | 32'h2, 32'h7);
      check_register(SNAP + 12'h20, 32'h0, 32'hFFFF_FFFF, SLVERR);
@@ -637,7 +655,7 @@ diff -ruN a/tb/rxeq_slice_tb.sv b/tb/rxeq_slice_tb.sv
    endtask
  
    task automatic run_snapshot();
-@@ -2118,17 +2290,20 @@
+@@ -2118,17 +2308,20 @@
      check_taps_model();
    endtask
  
@@ -662,7 +680,7 @@ diff -ruN a/tb/rxeq_slice_tb.sv b/tb/rxeq_slice_tb.sv
      check_all_out();
      if (frame_errors_seen != 2)
        fail($sformatf("bench framing found %0d discarded blocks, the case has 2", frame_errors_seen));
-@@ -2143,13 +2318,200 @@
+@@ -2143,13 +2336,200 @@
      stream_position = 0;
      forced_stall_done = 0;
      gap_probability = 0.02;
@@ -866,7 +884,7 @@ diff -ruN a/tb/rxeq_slice_tb.sv b/tb/rxeq_slice_tb.sv
    // Test mode. Each OCC gives exactly the programmed number of functional pulses per capture, so a
    // block in flight in the dsp domain comes out that many cycles earlier, counted against the dsp_clk
    // edges that the session suppresses, than after a session with no capture at all. The in domain
-@@ -2461,7 +2823,7 @@
+@@ -2461,7 +2841,7 @@
        "bank_swap": run_bank_swap();
        "axi": run_axi();
        "snapshot": run_snapshot();
