@@ -192,3 +192,64 @@ records. The early checks ran with ``signoff run --early`` on the placed databas
        the block and drops beats through the next in_last. Each discard counts in FRAME_ERRORS.
      - ``reset_in`` with the source mid-block, and ``stalls`` with a short and a long block:
        pass (runs bench and release_1.0)
+
+Release 1.1 changes the plan: CONTROL is taken once per block and travels with it, as a functional
+ECO on the 1.0 routed database. Its review found E1 to E4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 9 30 21
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, result
+   * - E1
+     - Adaptation on and blocks streaming, the source pauses after block b, so block b's last 15
+       updates wait across the gap. CONTROL is written with both adapt bits 0 and then
+       FFE_TAP[3] = 0x200. The waiting updates, carrying block b's adapt bit of 1, land in block
+       b + 1 and move the tap away from the written value. Release 1.0 dropped them, because it
+       gated each update with the adapt bit of the moment.
+     - Serious
+     - An update is applied only when the adapt bit is set both for its source block and for the
+       block in which it lands. The step stays the source block's. The LMS equations use the
+       product of the two bits.
+     - ``control`` run: the taps written in the gap read back as written, right away and two
+       blocks later, and the decisions match the model: pass (run control_bench). The faults
+       that drop the source or the landing bit in either equalizer each failed the bench when
+       applied by hand. Sign-off's ``faults`` check has not run them.
+   * - E2
+     - Routing new cells on the 1.0 database had not worked: the one attempt (68 hold buffers, 636
+       nets, 500 of them neighbours) stopped on DRT-1231 and then stalled at about 1,240
+       violations after 2 h 20 min (run eco_buffer_trial). New scan links at +2 ps of hold with up
+       to 30 ps of skew at FF would likely need hold buffers too.
+     - Serious
+     - Wires are removed only on nets whose pins changed, and on DRT-1231 only on the nets it
+       names. Each new flop joins the chain beside the flop it sits next to, on that flop's leaf
+       clock net. Hold on released cells is mended by Vt swaps before any buffer. Placement and
+       route were tried on a copy of the 1.0 database first.
+     - Not met. The edit works by query on the 1.0 database and is proved equal to the patched
+       RTL (``equiv`` pass, run control_trial). The route removes wires only of the 107 touched
+       nets and reroutes a net that DRT-1231 names, but the router also reworks hundreds of
+       untouched clock nets and three attempts did not finish (run control_trial). The Vt
+       repair has not run.
+   * - E3
+     - Resetting the per-block copies to CONTROL's reset fields (steps 11) would change the reset
+       of 1.0's step registers (0), which is released logic, and the patch and the plan would
+       disagree.
+     - Minor
+     - Only the new adapt copies reset, to 0. The step registers keep 1.0's reset, since they are
+       loaded at block 0's first sample before any use.
+     - The patch resets the adapt copies only. ``equiv`` between the edited database and the
+       synthesis of the patched RTL: pass (run control_trial). Four-state run of the patched RTL:
+       pass. The ECO netlist's four-state run has not run, since the ECO has no routed database.
+   * - E4
+     - The 1.0 ECO script locks only cells whose type is unchanged before legalizing, so a released
+       cell that repair upsizes can move and fail the frozen placement check.
+     - Minor
+     - Every 1.0 cell is locked while the new cells are placed, and released cells get only Vt
+       swaps, which keep the footprint.
+     - ``frozen`` on the edited database: no 1.0 cell moved (cells_moved 0), and only the five
+       inverters that the change leaves without load are removed, as listed (run control_trial).
+       The Vt repair, which swaps only, has not run.

@@ -16,6 +16,14 @@ each table. In closure_signoff every check passed, and the verdict failed only b
 now met its limit while a pending row still held it open. The row was removed for release_signoff.
 Every figure names the run that made it.
 
+Release 1.1 (CONTROL taken once per block, as a functional ECO) is not delivered yet, because its
+route does not finish (run control_trial), so the views to integrate are still release 1.0's. A
+rebuild of release 1.0 now repeats its flow exactly, but no longer gives closure_signoff's own
+database (run rebuild_determinism). The rebuilt database signs off with figures within a few
+picoseconds of these (run rebuild_signoff), and the hand-off views should be taken from one
+database and its own SPEF, never mixed across builds. The interface specification already
+describes release 1.1's CONTROL.
+
 Outline and pins
 ----------------
 
@@ -417,6 +425,19 @@ the block's clock insertion. The clock pins also carry min_clock_tree_path and m
 arcs (at SS, rising: dsp_clk 22.5 and 283.4 ps, in_clk 23.1 and 161.3 ps, cfg_clk 265.4 and
 286.6 ps, closure_signoff database). The minimum on dsp_clk and in_clk is short because each port
 net reaches its OCC's clock gate and the buffer of the OCC's own flops directly.
+
+The maximum arcs sit below the insertion table above (dsp_clk 283.4 against 299.9 ps at SS),
+because they start at different points. The arcs start at the clock pin with no driver, since the
+models are written from handoff.sdc. The table is measured in func mode, whose SDC drives every
+input, clock ports included, with a BUFx4_ASAP7_75t_R, so it holds that driver's delay and the
+slower edge it gives the port net. On the rebuilt 1.0 database the latest dsp_clk register is at
+283.1 ps from the pin without the driver, which the model gives as 283.2 ps, and 16.5 ps later
+with it (run liberty_clock_arcs). The chip team balances its tree on the models' arcs, from its
+own driver at each clock pin. The insertion table serves the specification's 350 ps limit, which
+counts from a BUFx4 at the port. Sign-off's own clock figures are means over the registers that
+face the ports only, so they sit below the table's means wherever later sinks count in the table
+(in_clk 172.2 ps at SS on the rebuilt database, against 180.4 ps over all 131 sinks with the SRAM
+write clocks, run liberty_clock_arcs).
 
 The models carry no OCV derate. An SS model written with the sign-off derate removed is identical
 to the handed-off one (closure_signoff database), so the 5% in sign-off's SDC does not reach the

@@ -1075,7 +1075,8 @@ block's CONTROL at that block's entry, and its arithmetic is held to the generat
    * - ``reset_dsp``
      - A CONTROL write in traffic before the first reset. At the second reset a CONTROL value is
        pending that no block has read, and the blocks after the reset must run with CONTROL's
-       reset value and leave the taps at theirs.
+       reset value and leave the taps at theirs. A third reset takes a read at the first cfg_clk
+       edge at which the dsp domain is in reset, which must end with SLVERR and data 0.
 
 The patched RTL also asserts in ``rxeq_in_reader`` that the reader state (acknowledge, restart)
 changes one bit at a time, and every run checks it.
@@ -1084,10 +1085,12 @@ On the release 1.1 RTL every run passes. The first version of the interface spec
 block's entry 38 cycles before its dec_last, and the ``axi`` run then failed at the write on the
 edge of entry. The FFE takes its copies at the edge that ends the cycle in which the IFFT presents
 the block's first kept pair, 37 cycles before dec_last, so the interface specification was
-corrected, and the bench with it. The 27 faults in ``tests/faults/control_*.patch`` break every new or changed
-statement of the RTL patch except the reset values of the per-block copies, and each turns the
-``control`` run from pass to fail. Those reset values have no fault, because every copy is loaded
-as its block enters, before any update reads it.
+corrected, and the bench with it. The 27 faults in ``tests/faults/control_*.patch`` break every
+new or changed statement of the RTL patch except the reset values of the per-block copies. Each
+was applied to the patched copy by hand and turned the ``control`` run from pass to fail, and
+sign-off's ``faults`` check, which plants them itself, has not run them yet. Those reset values have
+no fault, because every copy is loaded as its block enters, before any update reads it. The 1.1
+bench's own figures are in run control_bench.
 
 The bench results come from ``signoff run`` with ``--only lock,design,bench,coverage,mutants``
 (run bench).

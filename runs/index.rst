@@ -154,3 +154,45 @@ detailed routing.
      - 
      - 
      - 
+   * - `rebuild_determinism <rebuild_determinism.rst>`_
+     - two builds of one commit to global route, compared stage by stage (first difference at
+       3_3, fixed)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - `rebuild_signoff <rebuild_signoff.rst>`_
+     - sign-off and own checks on the 1.0 database that make builds now (SIGNOFF PASS)
+     - +21.2
+     - 0
+     - +0.6 (shift, FF)
+     - 0
+     - 0 (router and DRC)
+     - 10,679 (9,579 cells + 1,100 macros)
+   * - `liberty_clock_arcs <liberty_clock_arcs.rst>`_
+     - clock arrivals against the Liberty model's clock tree arcs, rebuilt 1.0 database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `control_bench <control_bench.rst>`_
+     - release 1.1 bench, coverage and mutants on the patched RTL (all pass)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `control_trial <control_trial.rst>`_
+     - release 1.1 ECO edit and route on a copy of the 1.0 database (route stopped, three
+       attempts)
+     - 
+     - 
+     - 
+     - 
+     - 563 (router, iteration 1)
+     - 

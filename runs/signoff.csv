@@ -9,11 +9,11 @@ rxeq_slice,core_area_um2,22171.7
 rxeq_slice,die_area_um2,23514.7
 rxeq_slice,excepted_endpoints,3060
 rxeq_slice,exceptions,19
-rxeq_slice,hold_slack_ns,0.000774
+rxeq_slice,hold_slack_ns,0.000601
 rxeq_slice,max_delays_ns,0.94
 rxeq_slice,period_ns,0.941176
-rxeq_slice,power_mw,99.7345
-rxeq_slice,setup_slack_ns,0.012807
+rxeq_slice,power_mw,99.7341
+rxeq_slice,setup_slack_ns,0.021156
 rxeq_slice,synth_cells,64750
 rxeq_slice,timed_endpoints,47904
-rxeq_slice,wire_length_um,264554
+rxeq_slice,wire_length_um,264564

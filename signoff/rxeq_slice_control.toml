@@ -102,11 +102,26 @@ to_ns = "steady_end_ns"
 [frozen]
 start = "build/flow/results/asap7/rxeq_slice/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 is a functional ECO on release 1.0's routed database: new cells go to free sites and no 1.0 cell moves"
+reason = "release 1.1 is a functional ECO on release 1.0's routed database: new cells go to free sites and no 1.0 cell moves. Five inverters of u_regs fed only loads that the change moves to the per-block copies, so they drive nothing and are removed"
+except = ["u_regs._0872_", "u_regs._0875_", "u_regs._0877_", "u_regs._0878_", "u_regs._0879_"]
 
+# The ECO's own targets (run control_trial): 17 flops and 36 gates, the five
+# dead inverters, and the nets whose pins change
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 53
+
+[[goal]]
+figure = "cells_removed"
+max = 5
+
+[[goal]]
+figure = "nets_rerouted"
+max = 112
 
 # Each new or changed line of the release 1.1 RTL, broken on the patched copy that make control-src
 # writes. A reset value of a per-block copy has no fault here: every copy is loaded as its block

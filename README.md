@@ -19,35 +19,65 @@ in [doc/interface.rst](doc/interface.rst), the plan's review in
 
 ## Status
 
-**Release 1.0** is commit 4de7d9e. The block is **signed off**. `make signoff` in a
-fresh clone built it to GDS with the ECO stage and the hand-off views (run closure_signoff), whose
-only failure was a pending row of the IR drop that the run found stale. With the row removed,
-`make signoff` ran again in that clone at commit 2ef7fc1, found the flow, the ECO stage and the
-views up to date, and gave SIGNOFF PASS in func, shift and capture at SS, TT and FF, with every one
-of the project's own checks passing (run release_signoff). `signoff run signoff/rxeq_slice.toml
---release` then passed on the same build at the release commit, which adds only the figures that
-release_signoff recorded in runs/signoff.csv (run release_1.0). Nothing is pending. The
-table below comes from release_signoff.
+**Release 1.0** is commit 4de7d9e, signed off (runs release_signoff and release_1.0). Two builds of
+one commit did not give the same database, because the scan stitch step deleted its spare ties in
+address order (run rebuild_determinism). That is fixed, and the flow now repeats byte for byte up
+to the clock tree at a fixed thread count (10, the Makefile's default). Release 1.0's own database
+can no longer be rebuilt. The database that `make finish eco` builds now passes sign-off and every
+one of the project's own checks (run rebuild_signoff), and the table below comes from that run.
 
-closure_signoff closed the three items that had stayed open after
-eco_signoff. The static IR drop fell from 3.11% to 1.67% with a denser grid over the SRAMs and M8
-and M9 straps every 10.8 um (run grid_probe). dsp_clk's latest register moved from 359.1 to 299.9
-ps from the port, since the clock ports' own nets no longer carry the tree builder's buffers ahead
-of the OCCs (clock_port_trial). The four-state run of the routed netlist passes since the reader's
-acknowledge has a reset (reader_reset). The flow also stopped chasing a false setup miss on the
-lock-up latches (flow_lockup_exception).
+**Release 1.1**, block-aligned CONTROL as a functional ECO on that database, is **not signed
+off**. Done so far:
+
+- The RTL change is a patch (eco/control.patch) that `make control-src` applies to a copy in
+  build/eco/src. The specification's LMS equations, the interface and the reference model take
+  CONTROL per block, and the patched bench checks it with CONTROL writes in back-to-back traffic,
+  writes before and at a block's entry, a dsp reset with a change pending and review finding E1.
+  `make test-control` passes lock, design, bench (12 runs), coverage (99.78% of lines, 99.31% of
+  branches) and mutants (30 of 30, 20 of 20), run control_bench.
+- The ECO script (eco/control_edit.tcl) adds 17 flops and 36 gates to the 1.0 routed database by
+  query, with the patched RTL's register names, on the leaf clock nets and chains of the flops
+  beside them, with every 1.0 cell locked. Sign-off's equiv proves the edited database equal to
+  the synthesis of the patched RTL, and frozen finds no 1.0 cell moved (run control_trial).
+- The ECO's own sign-off configuration is signoff/rxeq_slice_control.toml (variant
+  rxeq_slice-control) with the same limits, a `[frozen]` table on the 1.0 database and the goals
+  that control_trial derives.
+
+Open: the ECO's route does not finish. Removing the wires of the 107 nets whose pins changed is
+not enough, because the detailed router, started again on the routed database, reworks hundreds of
+clock nets around the clock gates across the die and stops on DRT-1231 in a net that the ECO did
+not touch (control_trial, three attempts). So `make signoff` stops at the ECO's route, the ECO's
+sign-off, the hand-off views of the ECO database and the release run have not run, and
+runs/signoff.csv holds release 1.0's rebuilt figures only. Until the ECO routes, the hand-off views
+are release 1.0's: `make views FINAL_RESULTS=build/flow/results/asap7/rxeq_slice/eco`, and
+`signoff run signoff/rxeq_slice.toml` signs off that database. signoff/pending lists what the ECO's
+configuration cannot pass without a routed ECO database.
 
 Known limits, none of which sign-off judges:
 
-- The ECO stage's hold-buffer path, which needs a new route, has not been shown to route clean. A
-  forced trial passed one DRT-1231 by rerouting the named net but was stopped unfinished after 2
-  hours 20 minutes (eco_buffer_trial). The release needed no ECO change.
-- Hold in shift mode at FF is +0.8 ps, the thinnest margin of the block. The ECO stage reads func
-  mode only.
+- The ECO's route, above. The next step is to hold every untouched net while the touched ones
+  route, for example from DEF with the held nets as special nets.
+- The 27 fault patches of the ECO configuration were each seen to fail the bench by hand, but
+  sign-off's faults check has not run them, since the ECO configuration has not run whole.
+- Hold in shift mode at FF was +0.8 ps in release 1.0 (+0.67 ps in a rebuild before the fix
+  above). The release 1.1 repair step (Vt swaps to 3 ps in every mode) has not run.
+- Stages after the clock tree were built once only after the fix, so detailed routing and the
+  final stages are not shown to repeat. The two global routes agree in content but differ by 20
+  bytes in the database.
 - The SRAMs' power (53.9 of 99.7 mW) and so the IR drop are estimates, resting on the kit's
   typical-only SRAM views and the specification's per-macro figures.
 - The routed cfg registers arrive 28.6 ps after dsp_clk's mean at SS (15 ps before), since the cfg
   root's delay buffers are chosen on the tree stage's estimate.
+- The Liberty models' clock arcs start at the pin, and the insertion table of the integration
+  notes at a BUFx4 driving it, 16.5 ps apart on dsp_clk at SS (run liberty_clock_arcs). The chip
+  team uses the arcs.
+- The handshake rule of the input buffer's crossing (one bit at a time) is an assertion in the
+  1.1 RTL only, since the 1.0 RTL is locked. The stepped-reset check of the bench covers one dsp
+  reset in scan mode only.
+- tests/scan/prepare_netlist.sh cannot read Yosys's own netlist (its two-space layout), so the scan
+  simulation reads the database's netlist.
+- Release 1.0's ECO stage (flow/eco.tcl) reads func mode only, and its hold-buffer path has not
+  been shown to route clean (eco_buffer_trial). Release 1.0 needed no change from it.
 
 ### RTL freeze
 
@@ -64,26 +94,33 @@ the specification now holds as a goal (at most 23,515 um2). The L die within it 
 
 ## Targets and results
 
+Release 1.0's database as `make` builds it now (run rebuild_signoff). Release 1.1 has no routed
+database yet, and its bench figures are in the last rows.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput (bench_samples_per_cycle) | at least 1.5 | 1.5000 | release_signoff |
-| latency, first beat to last decision (bench_block_latency_cycles) | at most 208 | 187 | release_signoff |
-| bench runs, on the RTL and on both netlists (gatesim) | all pass | all pass | release_signoff |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | release_signoff |
-| coverage | 90% of lines and branches | 99.77% of lines, 99.29% of branches | release_signoff |
-| cells (planned 50,000, ceiling 150,000 by the locked 100,000) | | 64,750 synthesized, 68,823 placed | release_signoff |
-| setup slack, func and capture, SS | not negative | +12.8 ps | release_signoff |
-| hold slack, all modes and corners | not negative | +0.8 ps (shift, FF) | release_signoff |
-| die | at most 23,515 um2 | 193.968 x 121.230 um, 23,514.7 um2 | release_signoff |
-| utilization over the L core | 54% at freeze | 56.6% routed | release_signoff |
-| clock insertion, dsp_clk / in_clk / cfg_clk (SS) | at most 350 ps | 299.9 / 201.9 / 304.3 ps | release_signoff |
-| clock skew per domain (SS) | at most 80 ps | 51.2 / 24.2 / 11.2 ps | release_signoff |
-| scan chains | 24, within 10% | 24 of 319 to 320, 4 lock-up latches | release_signoff |
-| SLVT share | at most 32% | 21.4% of cells, 21.2% of cell area | release_signoff |
-| detailed routing, DRC, LVS | no violation | 0, 0, pass | release_signoff |
-| power, workload at TT | | 99.7 mW (53.9 mW macros, estimate) | release_signoff |
-| static IR drop | at most 3% | 1.67% (11.7 mV, VSS) | release_signoff |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, and the release bars pass | release_signoff, release_1.0 |
+| throughput (bench_samples_per_cycle) | at least 1.5 | 1.5000 | rebuild_signoff |
+| latency, first beat to last decision (bench_block_latency_cycles) | at most 208 | 187 | rebuild_signoff |
+| bench runs, on the RTL and on both netlists (gatesim) | all pass | all pass | rebuild_signoff |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | rebuild_signoff |
+| coverage | 90% of lines and branches | 99.77% of lines, 99.29% of branches | rebuild_signoff |
+| cells (planned 50,000, ceiling 150,000 by the locked 100,000) | | 64,750 synthesized, 68,468 core cells routed | rebuild_signoff |
+| setup slack, func and capture, SS | not negative | +21.2 ps | rebuild_signoff |
+| hold slack, all modes and corners | not negative | +0.6 ps (shift, FF) | rebuild_signoff |
+| die | at most 23,515 um2 | 193.968 x 121.230 um, 23,514.7 um2 | rebuild_signoff |
+| utilization over the L core | 54% at freeze | 56.6% routed | rebuild_signoff |
+| clock insertion, dsp_clk / in_clk / cfg_clk (SS) | at most 350 ps | 299.7 / 201.1 / 304.2 ps | rebuild_signoff |
+| clock skew per domain (SS) | at most 80 ps | 51.4 / 24.0 / 11.0 ps | rebuild_signoff |
+| scan chains | 24, within 10% | 24 of 319 to 320, 4 lock-up latches | rebuild_signoff |
+| SLVT share | at most 32% | 21.4% of cells, 21.2% of cell area | rebuild_signoff |
+| detailed routing, DRC, LVS | no violation | 0, 0, pass | rebuild_signoff |
+| power, workload at TT | | 99.7 mW (macros an estimate) | rebuild_signoff |
+| static IR drop | at most 3% | 1.67% (11.7 mV, VSS) | rebuild_signoff |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | rebuild_signoff |
+| release 1.1 bench, 12 runs | all pass | all pass | control_bench |
+| release 1.1 coverage | at least release 1.0's | 99.78% of lines, 99.31% of branches | control_bench |
+| release 1.1 mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | control_bench |
+| release 1.1 ECO | SIGNOFF PASS of rxeq_slice-control | not run, the route does not finish | control_trial |
 
 ## Building and testing
 
@@ -95,17 +132,24 @@ committed.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, run by CI: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make signoff` | from a clean checkout, the flow to GDS, the ECO stage and the hand-off views, then `signoff run signoff/rxeq_slice.toml --record` and the project's own checks on the routed design |
-| `make` | the cases, the flow to GDS and the hand-off views in build/views/ |
+| `make check` | the test command, run by CI: sign-off's lock, design, bench, coverage and mutants checks of both configurations, one after the other, beside the flow through global placement, then `signoff run --early` on the placed database and the floorplan and scan check |
+| `make signoff` | from a clean checkout, the 1.0 flow to GDS with its ECO stage, the release 1.1 ECO on that database, the hand-off views of the ECO database, then `signoff run --record` of both configurations and the project's own checks on the ECO database. It stops at the ECO's route for now (see Status). A dry run (`make -n signoff`) runs nothing |
+| `make` | the cases, the flow to GDS, the ECO and the hand-off views in build/views/ |
+| `make finish`, `make eco` | release 1.0's routed database, and its ECO stage (flow/eco.tcl) |
+| `make control-src`, `make control-synth` | the patched copy of the RTL and bench in build/eco/src, and its synthesis, the reference for equivalence |
+| `make control-edit`, `make control-route`, `make control` | release 1.1's ECO on the 1.0 database: edit and placement, route, then Vt repair, final report and GDS |
+| `make control-timing` | slack of the ECO's routed database in func, shift and capture at SS and FF |
 | `make views` | the hand-off views of the routed block, each read back: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC per mode and the scan chain description |
-| `make own-checks` | the project's own checks on the routed design (table below) |
-| `make test` | `signoff run signoff/rxeq_slice.toml --only lock,design,bench,coverage,mutants` |
+| `make own-checks` | the project's own checks on the ECO database (table below) |
+| `make test`, `make test-control` | `signoff run --only lock,design,bench,coverage,mutants` of release 1.0's and release 1.1's configuration |
 | `make cases` | regenerates tests/cases/ from the reference model |
-| `make place`, `make finish` | the flow through placement, or to the routed database and GDS (ORFS with the hooks in flow/) |
+| `make place` | the flow through placement (ORFS with the hooks in flow/) |
 | `make cts_trial` | a trial clock tree on the placed design and the insertion and skew report |
 | `make unit` | the units' own benches under tests/unit/ |
 | `make checks` | the OCC netlist simulation and the four-state simulation on their default inputs |
+
+The flow runs at 10 threads unless `FLOW_CORES` says otherwise, since runs repeat exactly only at a
+fixed thread count.
 
 The test command is `make check`.
 
@@ -127,7 +171,7 @@ and each was seen to fail once on a bad input.
 | scripts/occ_sim.sh | the OCC zero-delay simulation on the routed netlist's OCCs (exact pulse counts, none while scan_en is high, no partial pulse, entering and leaving test mode) |
 | scripts/xcheck_sim.sh | a four-state Icarus run with no unknown control output after each reset, on the RTL and on the routed netlist |
 
-All of them pass on the routed design of release_signoff. The scan and OCC simulations are
+All of them pass on the routed design of rebuild_signoff. On the ECO database they have not run. The scan and OCC simulations are
 zero-delay, so the lock-up latches' timing and shift hold rest on sign-off's shift mode. The
 four-state run judges control outputs only, and the netlist's decisions and AXI responses are
 unknown in 168 samples while idle.
