@@ -19,8 +19,8 @@ Every figure names the run that made it.
 Release 1.1 (CONTROL taken once per block, as a functional ECO) is not delivered yet, because its
 route does not finish (run control_trial), so the views to integrate are still release 1.0's. A
 rebuild of release 1.0 now repeats its flow exactly, but no longer gives closure_signoff's own
-database (run rebuild_determinism). The rebuilt database signs off with figures within a few
-picoseconds of these (run rebuild_signoff), and the hand-off views should be taken from one
+database (run rebuild_determinism). The rebuilt database signs off with figures within 9 ps of
+these (run rebuild_signoff), and the hand-off views should be taken from one
 database and its own SPEF, never mixed across builds. The interface specification already
 describes release 1.1's CONTROL.
 

@@ -22,7 +22,8 @@ in [doc/interface.rst](doc/interface.rst), the plan's review in
 **Release 1.0** is commit 4de7d9e, signed off (runs release_signoff and release_1.0). Two builds of
 one commit did not give the same database, because the scan stitch step deleted its spare ties in
 address order (run rebuild_determinism). That is fixed, and the flow now repeats byte for byte up
-to the clock tree at a fixed thread count (10, the Makefile's default). Release 1.0's own database
+to the clock tree, and in content through global routing, at a fixed thread count (10, the
+Makefile's default). Release 1.0's own database
 can no longer be rebuilt. The database that `make finish eco` builds now passes sign-off and every
 one of the project's own checks (run rebuild_signoff), and the table below comes from that run.
 
@@ -37,7 +38,8 @@ off**. Done so far:
   branches) and mutants (30 of 30, 20 of 20), run control_bench.
 - The ECO script (eco/control_edit.tcl) adds 17 flops and 36 gates to the 1.0 routed database by
   query, with the patched RTL's register names, on the leaf clock nets and chains of the flops
-  beside them, with every 1.0 cell locked. Sign-off's equiv proves the edited database equal to
+  beside them, with every 1.0 cell locked, and removes five inverters of u_regs that the change
+  leaves without load. Sign-off's equiv proves the edited database equal to
   the synthesis of the patched RTL, and frozen finds no 1.0 cell moved (run control_trial).
 - The ECO's own sign-off configuration is signoff/rxeq_slice_control.toml (variant
   rxeq_slice-control) with the same limits, a `[frozen]` table on the 1.0 database and the goals
@@ -53,14 +55,18 @@ are release 1.0's: `make views FINAL_RESULTS=build/flow/results/asap7/rxeq_slice
 `signoff run signoff/rxeq_slice.toml` signs off that database. signoff/pending lists what the ECO's
 configuration cannot pass without a routed ECO database.
 
-Known limits, none of which sign-off judges:
+Known limits:
 
 - The ECO's route, above. The next step is to hold every untouched net while the touched ones
   route, for example from DEF with the held nets as special nets.
 - The 27 fault patches of the ECO configuration were each seen to fail the bench by hand, but
   sign-off's faults check has not run them, since the ECO configuration has not run whole.
-- Hold in shift mode at FF was +0.8 ps in release 1.0 (+0.67 ps in a rebuild before the fix
-  above). The release 1.1 repair step (Vt swaps to 3 ps in every mode) has not run.
+- Hold in shift mode at FF is +0.6 ps on the rebuilt database (release 1.0: +0.8 ps), on a path
+  from the dsp tree to the cfg tree. The release 1.1 repair step (Vt swaps to 3 ps in every mode)
+  has not run.
+- CI takes about 30 minutes (a rehearsal on a loaded machine took 31), above the 20 minutes it
+  aims at, because the benches of the two configurations run one after the other. Side by side,
+  their mutant checks stopped once in the sign-off command.
 - Stages after the clock tree were built once only after the fix, so detailed routing and the
   final stages are not shown to repeat. The two global routes agree in content but differ by 20
   bytes in the database.
