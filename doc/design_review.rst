@@ -216,9 +216,9 @@ ECO on the 1.0 routed database. Its review found E1 to E4.
        block in which it lands. The step stays the source block's. The LMS equations use the
        product of the two bits.
      - ``control`` run: the taps written in the gap read back as written, right away and two
-       blocks later, and the decisions match the model: pass (run control_bench). The faults
-       that drop the source or the landing bit in either equalizer each failed the bench when
-       applied by hand. Sign-off's ``faults`` check has not run them.
+       blocks later, and the decisions match the model: pass (run control_bench). Sign-off's
+       ``faults`` check: the faults that drop the source or the landing bit in either equalizer
+       fail the bench, as do the other 23 (27 of 27, run control_bench).
    * - E2
      - Routing new cells on the 1.0 database had not worked: the one attempt (68 hold buffers, 636
        nets, 500 of them neighbours) stopped on DRT-1231 and then stalled at about 1,240
@@ -232,7 +232,7 @@ ECO on the 1.0 routed database. Its review found E1 to E4.
      - Not met. The edit works by query on the 1.0 database and is proved equal to the patched
        RTL (``equiv`` pass, run control_trial). The route removes wires only of the 107 touched
        nets and reroutes a net that DRT-1231 names, but the router also reworks hundreds of
-       untouched clock nets and three attempts did not finish (run control_trial). The Vt
+       untouched clock nets and four attempts did not finish (run control_trial). The Vt
        repair has not run.
    * - E3
      - Resetting the per-block copies to CONTROL's reset fields (steps 11) would change the reset

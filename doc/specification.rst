@@ -1087,8 +1087,8 @@ edge of entry. The FFE takes its copies at the edge that ends the cycle in which
 the block's first kept pair, 37 cycles before dec_last, so the interface specification was
 corrected, and the bench with it. The 27 faults in ``tests/faults/control_*.patch`` break every
 new or changed statement of the RTL patch except the reset values of the per-block copies. Each
-was applied to the patched copy by hand and turned the ``control`` run from pass to fail, and
-sign-off's ``faults`` check, which plants them itself, has not run them yet. Those reset values have
+turns the ``control`` run from pass to fail, by hand and in sign-off's ``faults`` check (27 of 27,
+run control_bench). Those reset values have
 no fault, because every copy is loaded as its block enters, before any update reads it. The 1.1
 bench's own figures are in run control_bench.
 

@@ -14,6 +14,13 @@ specification's LMS section and the interface specification state it.
    PASS  coverage     3 of 3 items passed, 530 s
    PASS  mutants      2 of 2 items passed, 1035 s
 
+and, in a run of its own (``--only faults -j 6``)::
+
+   PASS  faults       27 of 27 items passed, 2702 s
+
+Each of the 27 patches in tests/faults/ breaks one new or changed statement of the RTL patch, and
+sign-off planted each in a copy of the project and saw the bench fail.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30

@@ -49,7 +49,7 @@ Route
 -----
 
 eco/control_route.tcl removes the wires of the 107 touched nets only, routes them globally in
-incremental mode, and runs detailed_route. None of the three attempts finished.
+incremental mode, and runs detailed_route. None of the four attempts finished.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +72,10 @@ incremental mode, and runs detailed_route. None of the three attempts finished.
        iteration 2. Its net was routed again and the route started over, and it was stopped 8
        minutes into that second start, 45 minutes in all, to leave the machine to the sign-off
        runs.
+   * - 4
+     - Every signal wire removed, the first route's guides kept
+     - Iteration 0 13:33 with 18,193 violations, iteration 1 16:49 with 1,978, as the block's
+       first route. Stopped in iteration 2 (below).
 
 The two empty sites changed nothing, so the violations do not come from the new cells' neighbours.
 The report after iteration 1 of attempt 3 shows where they are::
@@ -93,6 +97,14 @@ with the route step's settings, 6 threads, one iteration). It reported 500 viola
 iteration 0, against 1,265 with the ECO, so two fifths of them come from starting the router again
 on a routed database and not from the change. The rest come from the 107 rerouted nets, 12 of
 them leaf clock nets with their non-default rule, which the new flops joined.
+
+A fourth attempt took the other known way: every signal wire of
+the edited database removed (68,536), the guides of the first route kept, and the 107 touched nets
+routed globally again, so that the detailed router starts clean (a scratch session, 8 threads).
+It behaves as the first route of the block did: 18,193 violations after iteration 0 (first route:
+18,190) and 1,978 after iteration 1 (1,980), about 16 minutes an iteration on a shared machine.
+It was stopped, still in iteration 2, when this work landed, so its end is not known. Its cost is that every net is
+routed again, which the goal nets_rerouted (112) does not allow, and slack must be measured anew.
 
 So removing wires only of the touched nets is not enough on this database: the router reworks
 hundreds of untouched nets. The next step is to hold every untouched net as it is while the

@@ -35,7 +35,8 @@ off**. Done so far:
   CONTROL per block, and the patched bench checks it with CONTROL writes in back-to-back traffic,
   writes before and at a block's entry, a dsp reset with a change pending and review finding E1.
   `make test-control` passes lock, design, bench (12 runs), coverage (99.78% of lines, 99.31% of
-  branches) and mutants (30 of 30, 20 of 20), run control_bench.
+  branches) and mutants (30 of 30, 20 of 20), and sign-off's faults check plants the 27 faults of
+  tests/faults/ in the new RTL lines, each of which fails the bench (27 of 27), run control_bench.
 - The ECO script (eco/control_edit.tcl) adds 17 flops and 36 gates to the 1.0 routed database by
   query, with the patched RTL's register names, on the leaf clock nets and chains of the flops
   beside them, with every 1.0 cell locked, and removes five inverters of u_regs that the change
@@ -45,22 +46,21 @@ off**. Done so far:
   rxeq_slice-control) with the same limits, a `[frozen]` table on the 1.0 database and the goals
   that control_trial derives.
 
-Open: the ECO's route does not finish. Removing the wires of the 107 nets whose pins changed is
-not enough, because the detailed router, started again on the routed database, reworks hundreds of
-clock nets around the clock gates across the die and stops on DRT-1231 in a net that the ECO did
-not touch (control_trial, three attempts). So `make signoff` stops at the ECO's route, the ECO's
-sign-off, the hand-off views of the ECO database and the release run have not run, and
-runs/signoff.csv holds release 1.0's rebuilt figures only. Until the ECO routes, the hand-off views
-are release 1.0's: `make views FINAL_RESULTS=build/flow/results/asap7/rxeq_slice/eco`, and
-`signoff run signoff/rxeq_slice.toml` signs off that database. signoff/pending lists what the ECO's
-configuration cannot pass without a routed ECO database.
+Open: the ECO's route does not finish. Removing the wires of the 107 nets whose pins changed is not
+enough, because the detailed router, started again on the routed database, reworks hundreds of clock
+nets around the clock gates across the die and stops on DRT-1231 in a net that the ECO did not touch
+(control_trial, four attempts, the last a full reroute stopped unfinished). So `make signoff` stops
+at the ECO's route, the ECO's sign-off, the hand-off views of the ECO database and the release run
+have not run, and runs/signoff.csv holds release 1.0's rebuilt figures only. Until the ECO routes,
+the hand-off views are release 1.0's: `make views
+FINAL_RESULTS=build/flow/results/asap7/rxeq_slice/eco`, and `signoff run signoff/rxeq_slice.toml`
+signs off that database. signoff/pending lists what the ECO's configuration cannot pass without a
+routed ECO database.
 
 Known limits:
 
 - The ECO's route, above. The next step is to hold every untouched net while the touched ones
   route, for example from DEF with the held nets as special nets.
-- The 27 fault patches of the ECO configuration were each seen to fail the bench by hand, but
-  sign-off's faults check has not run them, since the ECO configuration has not run whole.
 - Hold in shift mode at FF is +0.6 ps on the rebuilt database (release 1.0: +0.8 ps), on a path
   from the dsp tree to the cfg tree. The release 1.1 repair step (Vt swaps to 3 ps in every mode)
   has not run.
