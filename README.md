@@ -52,8 +52,8 @@ nets around the clock gates across the die and stops on DRT-1231 in a net that t
 (control_trial, four attempts, the last a full reroute stopped unfinished). So `make signoff` stops
 at the ECO's route, the ECO's sign-off, the hand-off views of the ECO database and the release run
 have not run, and runs/signoff.csv holds release 1.0's rebuilt figures only. Until the ECO routes,
-the hand-off views are release 1.0's: `make views
-FINAL_RESULTS=build/flow/results/asap7/rxeq_slice/eco`, and `signoff run signoff/rxeq_slice.toml`
+the hand-off views are release 1.0's:
+`make views FINAL_RESULTS=build/flow/results/asap7/rxeq_slice/eco`, and `signoff run signoff/rxeq_slice.toml`
 signs off that database. signoff/pending lists what the ECO's configuration cannot pass without a
 routed ECO database.
 
