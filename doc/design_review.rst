@@ -232,8 +232,9 @@ ECO on the 1.0 routed database. Its review found E1 to E4.
      - Not met. The edit works by query on the 1.0 database and is proved equal to the patched
        RTL (``equiv`` pass, run control_trial). The route removes wires only of the 107 touched
        nets and reroutes a net that DRT-1231 names, but the router also reworks hundreds of
-       untouched clock nets and four attempts did not finish (run control_trial). The Vt
-       repair has not run.
+       untouched clock nets, and three such attempts did not finish. A full reroute with the
+       first route's guides routed clean in a scratch folder but is not yet a stage of make
+       (run control_trial). The Vt repair has not run.
    * - E3
      - Resetting the per-block copies to CONTROL's reset fields (steps 11) would change the reset
        of 1.0's step registers (0), which is released logic, and the patch and the plan would

@@ -49,7 +49,7 @@ Route
 -----
 
 eco/control_route.tcl removes the wires of the 107 touched nets only, routes them globally in
-incremental mode, and runs detailed_route. None of the four attempts finished.
+incremental mode, and runs detailed_route. The first three attempts did not finish, and the fourth, a full reroute, did.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +74,8 @@ incremental mode, and runs detailed_route. None of the four attempts finished.
        runs.
    * - 4
      - Every signal wire removed, the first route's guides kept
-     - Iteration 0 13:33 with 18,193 violations, iteration 1 16:49 with 1,978, as the block's
-       first route. Stopped in iteration 2 (below).
+     - Routed clean: 18,193, 1,978, 1,264, 40, 4, 4 and 0 violations in seven iterations, 52:59 of
+       detailed routing, 21.8 GB at the peak (below).
 
 The two empty sites changed nothing, so the violations do not come from the new cells' neighbours.
 The report after iteration 1 of attempt 3 shows where they are::
@@ -101,12 +101,16 @@ them leaf clock nets with their non-default rule, which the new flops joined.
 A fourth attempt took the other known way: every signal wire of
 the edited database removed (68,536), the guides of the first route kept, and the 107 touched nets
 routed globally again, so that the detailed router starts clean (a scratch session, 8 threads).
-It behaves as the first route of the block did: 18,193 violations after iteration 0 (first route:
-18,190) and 1,978 after iteration 1 (1,980), about 16 minutes an iteration on a shared machine.
-It was stopped, still in iteration 2, when this work landed, so its end is not known. Its cost is that every net is
-routed again, which the goal nets_rerouted (112) does not allow, and slack must be measured anew.
+It behaves as the first route of the block did, 18,193 violations after iteration 0 (first route:
+18,190) and 1,978 after iteration 1 (1,980), and it ended with no violation after seven iterations
+and 53 minutes of detailed routing on a shared machine. Its database was written in the scratch
+folder only, and has not been timed, repaired, filled or signed off. Its cost is that every net is
+routed again, which the goal nets_rerouted (112) does not allow, and the 1.0 slack no longer holds
+for it but must be measured anew.
 
 So removing wires only of the touched nets is not enough on this database: the router reworks
-hundreds of untouched nets. The next step is to hold every untouched net as it is while the
-touched ones route, for example in a scratch session read from DEF with the held nets turned into
-special nets, and to copy the new wires back.
+hundreds of untouched nets. Two ways are left. One is to hold every untouched net as it is while
+the touched ones route, for example in a scratch session read from DEF with the held nets turned
+into special nets, and to copy the new wires back. The other is attempt 4's full reroute, which
+routes clean, as a stage of make, with the goal nets_rerouted set to what it reroutes and the
+timing of the whole block measured again.

@@ -46,21 +46,24 @@ off**. Done so far:
   rxeq_slice-control) with the same limits, a `[frozen]` table on the 1.0 database and the goals
   that control_trial derives.
 
-Open: the ECO's route does not finish. Removing the wires of the 107 nets whose pins changed is not
-enough, because the detailed router, started again on the routed database, reworks hundreds of clock
-nets around the clock gates across the die and stops on DRT-1231 in a net that the ECO did not touch
-(control_trial, four attempts, the last a full reroute stopped unfinished). So `make signoff` stops
-at the ECO's route, the ECO's sign-off, the hand-off views of the ECO database and the release run
-have not run, and runs/signoff.csv holds release 1.0's rebuilt figures only. Until the ECO routes,
-the hand-off views are release 1.0's:
-`make views FINAL_RESULTS=build/flow/results/asap7/rxeq_slice/eco`, and `signoff run signoff/rxeq_slice.toml`
-signs off that database. signoff/pending lists what the ECO's configuration cannot pass without a
-routed ECO database.
+Open: the ECO's route is not a working stage yet. Removing the wires of only the 107 nets whose pins
+changed is not enough, because the detailed router, started again on the routed database, reworks
+hundreds of clock nets around the clock gates across the die and stops on DRT-1231 in a net that the
+ECO did not touch (three attempts in run control_trial). A fourth attempt, a full reroute that keeps
+the first route's guides, routed clean in 53 minutes in a scratch folder, but it is not yet a stage
+of make, and its database has not been timed, repaired or signed off. So `make signoff` stops at the
+ECO's route, the ECO's sign-off, the hand-off views of the ECO database and the release run have not
+run, and runs/signoff.csv holds release 1.0's rebuilt figures only.
+Until the ECO routes, the hand-off views are release 1.0's:
+`make views FINAL_RESULTS=build/flow/results/asap7/rxeq_slice/eco`, and
+`signoff run signoff/rxeq_slice.toml` signs off that database. signoff/pending lists what the ECO's
+configuration cannot pass without a routed ECO database.
 
 Known limits:
 
-- The ECO's route, above. The next step is to hold every untouched net while the touched ones
-  route, for example from DEF with the held nets as special nets.
+- The ECO's route, above. The next step is either to hold every untouched net while the touched
+  ones route (for example from DEF with the held nets as special nets), or to make attempt 4's full
+  reroute the stage, with its goal and the whole block's timing set anew.
 - Hold in shift mode at FF is +0.6 ps on the rebuilt database (release 1.0: +0.8 ps), on a path
   from the dsp tree to the cfg tree. The release 1.1 repair step (Vt swaps to 3 ps in every mode)
   has not run.
