@@ -52,42 +52,60 @@ $(CONTROL_RESULTS)/6_0_edit.odb: $(CONTROL_FROM)/6_final.odb eco/control_edit.tc
 	  || { grep -E '^(\[ERROR|Error|control)' $(CONTROL_LOGS)/6_0_edit.log; exit 1; }
 	grep -E '^control: [0-9]' $(CONTROL_LOGS)/6_0_edit.log
 
-$(CONTROL_RESULTS)/6_0_route.odb: $(CONTROL_RESULTS)/6_0_edit.odb eco/control_route.tcl
-	rm -f $(CONTROL_LOGS)/6_0_route.log
-	CONTROL_LOG=$(CONTROL_LOGS)/6_0_route.log $(CONTROL_OPENROAD) eco/control_route.tcl \
-	  > $(CONTROL_LOGS)/6_0_route.log 2>&1 \
-	  || { grep -E '^(\[ERROR|Error|control)' $(CONTROL_LOGS)/6_0_route.log; exit 1; }
-	grep -E '^control' $(CONTROL_LOGS)/6_0_route.log
+# Up to four rounds, each from the edited database: a round that ends on held
+# nets writes them to control_release.txt for the next, a clean one the database
+$(CONTROL_RESULTS)/6_0_route.odb: $(CONTROL_RESULTS)/6_0_edit.odb $(CONTROL_FROM)/6_1_fill.sdc eco/control_route.tcl
+	rm -f $@ $(CONTROL_RESULTS)/control_release.txt $(CONTROL_LOGS)/6_0_route_*.log
+	for round in 1 2 3 4; do \
+	  log=$(CONTROL_LOGS)/6_0_route_$$round.log; \
+	  CONTROL_LOG=$$log $(CONTROL_OPENROAD) eco/control_route.tcl > $$log 2>&1 \
+	    || { grep -E '^(\[ERROR|Error|control)' $$log; exit 1; }; \
+	  grep -E '^control' $$log | sed "s/^/round $$round: /"; \
+	  test -f $@ && break; \
+	done; test -f $@
 
-# Slack in every mode at SS and FF, from one extraction
+# A SPEF line that names an instance or net missing from the database leaves
+# that net without parasitics (STA-1648, STA-1650): such a log fails the step
+CONTROL_ANNOTATED = ! grep -l -E 'STA-16(48|50)'
+
+# Slack in every mode at SS and FF, from one extraction, one corner a session
+CONTROL_CORNERS = SS FF
+CONTROL_PAIRS = $(foreach mode,$(CONTROL_MODES),$(foreach corner,$(CONTROL_CORNERS),$(mode)_$(corner)))
+
 control-timing: $(CONTROL_RESULTS)/6_0_route.odb eco/control_timing.tcl
 	CONTROL_DB=$< CONTROL_SPEF=$(CONTROL_REPORTS)/control_route.spef CONTROL_MODE=extract CONTROL_REPORT=/dev/null \
 	  $(CONTROL_OPENROAD) eco/control_timing.tcl > $(CONTROL_LOGS)/6_0_extract.log 2>&1
-	for mode in $(CONTROL_MODES); do \
-	  CONTROL_DB=$< CONTROL_SPEF=$(CONTROL_REPORTS)/control_route.spef CONTROL_MODE=$$mode \
-	    CONTROL_REPORT=$(CONTROL_REPORTS)/control_route_$$mode.rpt \
-	    $(CONTROL_OPENROAD) eco/control_timing.tcl > $(CONTROL_LOGS)/6_0_timing_$$mode.log 2>&1 & \
+	for pair in $(CONTROL_PAIRS); do \
+	  CONTROL_DB=$< CONTROL_SPEF=$(CONTROL_REPORTS)/control_route.spef CONTROL_MODE=$${pair%_*} CONTROL_CORNER=$${pair#*_} \
+	    CONTROL_REPORT=$(CONTROL_REPORTS)/control_route_$$pair.rpt \
+	    $(CONTROL_OPENROAD) eco/control_timing.tcl > $(CONTROL_LOGS)/6_0_timing_$$pair.log 2>&1 & \
 	done; wait
-	head -q -n 8 $(addprefix $(CONTROL_REPORTS)/control_route_,$(addsuffix .rpt,$(CONTROL_MODES)))
+	$(CONTROL_ANNOTATED) $(addprefix $(CONTROL_LOGS)/6_0_timing_,$(addsuffix .log,$(CONTROL_PAIRS)))
+	head -q -n 8 $(addprefix $(CONTROL_REPORTS)/control_route_,$(addsuffix .rpt,$(CONTROL_PAIRS)))
 
-# Vt repair: hold candidates in every mode, their setup slack in func and
-# capture, then the swaps
+# Vt repair: hold candidates in every mode at SS and FF, their setup slack at
+# SS in func and capture, then the swaps
 CONTROL_SPEF = $(CONTROL_REPORTS)/control_route.spef
 CONTROL_LIST = $(CONTROL_REPORTS)/control_hold
 
-$(CONTROL_RESULTS)/6_1_fill.odb: $(CONTROL_RESULTS)/6_0_route.odb eco/control_repair.tcl eco/control_timing.tcl
+$(CONTROL_RESULTS)/6_1_fill.odb: $(CONTROL_RESULTS)/6_0_route.odb $(CONTROL_FROM)/6_1_fill.sdc eco/control_repair.tcl eco/control_timing.tcl
+	rm -f $@ $(CONTROL_LIST)*
 	CONTROL_DB=$< CONTROL_SPEF=$(CONTROL_SPEF) CONTROL_MODE=extract CONTROL_REPORT=/dev/null \
 	  $(CONTROL_OPENROAD) eco/control_timing.tcl > $(CONTROL_LOGS)/6_1_extract.log 2>&1
-	for mode in $(CONTROL_MODES); do \
-	  CONTROL_STEP=hold CONTROL_MODE=$$mode CONTROL_DB=$< CONTROL_SPEF=$(CONTROL_SPEF) CONTROL_LIST=$(CONTROL_LIST)_$$mode.txt \
-	    $(CONTROL_OPENROAD) eco/control_repair.tcl > $(CONTROL_LOGS)/6_1_hold_$$mode.log 2>&1 & \
+	for pair in $(CONTROL_PAIRS); do \
+	  CONTROL_STEP=hold CONTROL_MODE=$${pair%_*} CONTROL_CORNER=$${pair#*_} CONTROL_DB=$< CONTROL_SPEF=$(CONTROL_SPEF) \
+	    CONTROL_LIST=$(CONTROL_LIST)_$$pair.txt \
+	    $(CONTROL_OPENROAD) eco/control_repair.tcl > $(CONTROL_LOGS)/6_1_hold_$$pair.log 2>&1 & \
 	done; wait
-	cat $(addprefix $(CONTROL_LIST)_,$(addsuffix .txt,$(CONTROL_MODES))) > $(CONTROL_LIST).txt
-	grep -h '^control' $(addprefix $(CONTROL_LOGS)/6_1_hold_,$(addsuffix .log,$(CONTROL_MODES)))
+	$(CONTROL_ANNOTATED) $(addprefix $(CONTROL_LOGS)/6_1_hold_,$(addsuffix .log,$(CONTROL_PAIRS)))
+	cat $(addprefix $(CONTROL_LIST)_,$(addsuffix .txt,$(CONTROL_PAIRS))) > $(CONTROL_LIST).txt
+	grep -h '^control' $(addprefix $(CONTROL_LOGS)/6_1_hold_,$(addsuffix .log,$(CONTROL_PAIRS)))
 	for mode in func capture; do \
-	  CONTROL_STEP=setup CONTROL_MODE=$$mode CONTROL_DB=$< CONTROL_SPEF=$(CONTROL_SPEF) CONTROL_LIST=$(CONTROL_LIST).txt \
+	  CONTROL_STEP=setup CONTROL_MODE=$$mode CONTROL_CORNER=SS CONTROL_DB=$< CONTROL_SPEF=$(CONTROL_SPEF) \
+	    CONTROL_LIST=$(CONTROL_LIST).txt \
 	    $(CONTROL_OPENROAD) eco/control_repair.tcl > $(CONTROL_LOGS)/6_1_setup_$$mode.log 2>&1 & \
 	done; wait
+	$(CONTROL_ANNOTATED) $(CONTROL_LOGS)/6_1_setup_func.log $(CONTROL_LOGS)/6_1_setup_capture.log
 	test -f $(CONTROL_LIST).txt.func && test -f $(CONTROL_LIST).txt.capture
 	cat $(CONTROL_LIST).txt.func $(CONTROL_LIST).txt.capture \
 	  | awk '!($$1 in worst) || $$2 < worst[$$1] {worst[$$1] = $$2} END {for (name in worst) print name, worst[name]}' \
@@ -95,6 +113,7 @@ $(CONTROL_RESULTS)/6_1_fill.odb: $(CONTROL_RESULTS)/6_0_route.odb eco/control_re
 	CONTROL_STEP=swap CONTROL_DB=$< CONTROL_LIST=$(CONTROL_LIST)_setup.txt \
 	  $(CONTROL_OPENROAD) eco/control_repair.tcl > $(CONTROL_LOGS)/6_1_swap.log 2>&1 \
 	  || { grep -E '^(\[ERROR|Error)' $(CONTROL_LOGS)/6_1_swap.log; exit 1; }
+	cp $(CONTROL_FROM)/6_1_fill.sdc $(CONTROL_RESULTS)/6_1_fill.sdc
 	grep -E '^control' $(CONTROL_LOGS)/6_1_swap.log
 
 # The stock final report and GDS, with the synthesis of the patched copy and
@@ -102,3 +121,13 @@ $(CONTROL_RESULTS)/6_1_fill.odb: $(CONTROL_RESULTS)/6_0_route.odb eco/control_re
 $(CONTROL_RESULTS)/6_final.gds: $(CONTROL_RESULTS)/6_1_fill.odb
 	cp $(CONTROL_FROM)/scan_excluded.txt $(CONTROL_RESULTS)/
 	$(ORFS) FLOW_VARIANT=$(CONTROL_VARIANT) do-6_report do-gds
+
+# Picture of the ECO for its run record: release 1.0's cells, the added cells
+# and the wires of the nets that the route rerouted
+.PHONY: control-picture
+
+control-picture: $(CONTROL_REPORTS)/control_routed.png
+
+$(CONTROL_REPORTS)/control_routed.png: $(CONTROL_RESULTS)/6_final.gds eco/control_picture.py
+	$(PYTHON_EXE) eco/control_picture.py $(CONTROL_RESULTS)/6_final.def $(CONTROL_RESULTS)/control_cells.txt \
+	  $(CONTROL_RESULTS)/control_rerouted.txt $@

@@ -209,7 +209,9 @@ proc control::add_register {name partner_name} {
   if {[control::gated $clock]} {
     error "control: [$partner getName] is behind a clock gate"
   }
-  set flop [control::create $name [scan::master_of $partner] [$partner getName]]
+  # Bit selects escaped, as the database holds the names of the synthesis
+  # netlist; plain brackets read as a bus in the netlist and the SPEF
+  set flop [control::create [string map {[ \\[ ] \\]} [control::normal $name]] [scan::master_of $partner] [$partner getName]]
   set output [odb::dbNet_create [control::block] [control::net_name $name]_n]
   control::connect $flop QN $output
   control::connect $flop CLK $clock

@@ -1,12 +1,27 @@
-# Incremental route of the block-aligned CONTROL ECO: only the nets whose pins
-# changed lose their wires, and a pin that the router finds without access
-# (DRT-1231) has its own net routed again as well.
-# usage: CONTROL_OUTPUT=dir CONTROL_LOG=file openroad -exit eco/control_route.tcl > file
+# Incremental route of the block-aligned CONTROL ECO.
+#
+# Only the nets whose pins the edit changed are routed. Every other net is
+# held: its wire is set aside, unchanged, and its shapes stand in its place as
+# special wires, which the router keeps clear of and never changes. Started on
+# the routed database with every wire free, the detailed router reworks
+# hundreds of untouched nets (run control_trial); held so, it cannot.
+#
+# One session is one round. Where a round ends with violations against held
+# nets (a new cell's pin that no route reaches past a 1.0 wire), or stops on a
+# pin without an access point (DRT-1231), the nets that it names are added to
+# control_release.txt and the round ends without a database; the next round
+# starts again from the edited database and routes them too, with their wires
+# removed. A clean round gives every held net its own wire back and writes
+# 6_0_route.odb. make runs at most four rounds.
+#
+# usage: CONTROL_INPUT=1.0 results CONTROL_OUTPUT=dir CONTROL_LOG=file
+#        openroad -exit eco/control_route.tcl > file
 # The log is read back after a DRT-1231 for the pins that it names.
 
+set input $::env(CONTROL_INPUT)
 set output $::env(CONTROL_OUTPUT)
 set log $::env(CONTROL_LOG)
-foreach file [list $output/6_0_edit.odb $output/control_nets.txt] {
+foreach file [list $output/6_0_edit.odb $output/control_nets.txt $output/control_fillers.txt $input/6_1_fill.sdc] {
   if {![file isfile $file]} {
     error "missing file $file"
   }
@@ -19,51 +34,155 @@ proc timed {args} {
   return $result
 }
 
+# Liberty and the flow's constraints, so that global routing finds the clock
+# nets and keeps them on their layers as the first route did
+set platform $::env(FLOW_HOME)/platforms/asap7
+suppress_message STA 1212
+foreach vt {LVT RVT SLVT} {
+  foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*] {
+    read_liberty $file
+  }
+}
+foreach macro {fakeregfile_32x46 fakeram_32x46 fakeram7_256x32} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
 read_db $output/6_0_edit.odb
+read_sdc $input/6_1_fill.sdc
 set block [ord::get_db_block]
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -clock M5-M7
 set_routing_layers -signal M2-M7
 
-proc reroute {names} {
-  set block [ord::get_db_block]
-  global_route -start_incremental
-  set destroyed 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "control: no net $name"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "control: [llength $names] nets to route, $destroyed wires removed"
-  global_route -end_incremental
+set channel [open $output/control_nets.txt]
+set touched [split [string trim [read $channel]] \n]
+close $channel
+set release {}
+if {[file isfile $output/control_release.txt]} {
+  set channel [open $output/control_release.txt]
+  set release [split [string trim [read $channel]] \n]
+  close $channel
 }
 
-set channel [open $output/control_nets.txt]
-set nets [split [string trim [read $channel]] \n]
-close $channel
-timed reroute $nets
+# Nets to route, and nets held: name -> {wire swire}
+set routed [dict create]
+set held [dict create]
 
-# Detailed route, again after each pin without access
-set rerouted $nets
-set attempts 0
-while {1} {
-  set log_start [file size $log]
-  if {![catch {timed detailed_route -output_drc $output/control_route_drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1} message]} {
-    break
+proc free_net {name} {
+  global block routed
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "control: no net $name"
   }
-  if {![string match *DRT-1231* $message] || [incr attempts] > 3} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set routed $name 1
+}
+
+# Sets a net's wire aside and puts its shapes in its place as special wires
+proc hold_net {net} {
+  global held
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $iterator begin $wire
+  set shapes 0
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
+  }
+  odb::delete_dbWirePathItr $iterator
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  $wire detach
+  # The first route's guides would ask the router for this net
+  $net clearGuides
+  $net setSpecial
+  dict set held [$net getName] [list $wire $swire]
+  return $shapes
+}
+
+# Gives a held net back its own wire
+proc restore_net {name} {
+  global block held
+  lassign [dict get $held $name] wire swire
+  set net [$block findNet $name]
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  $wire attach $net
+  dict unset held $name
+}
+
+foreach name [concat $touched $release] {
+  free_net $name
+}
+set shapes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $routed [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  incr shapes [hold_net $net]
+}
+puts "control: [dict size $routed] nets to route ([llength $release] released by earlier rounds), [dict size $held] held with $shapes shapes"
+
+# The first route's pin-access catalog stays in the database beside the new
+# cells, which have none; the router then fails as it writes its own catalog
+# back (a crash in dbITerm::setAccessPoint). Every instance gets its pin access
+# found anew, as on a fresh placement; no shape changes.
+proc reset_pin_access {} {
+  global block
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    $inst setPinAccessIdx -1
+  }
+  set pins 0
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index < 16} {incr index} {
+          $mpin clearPinAccess $index
+        }
+        incr pins
+      }
+    }
+  }
+  # Read the block's list after the pins' lists are cleared, which frees theirs
+  set points 0
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+    incr points
+  }
+  puts "control: pin access of [dict size $masters] masters ($pins pins) cleared, $points block access points removed"
+}
+reset_pin_access
+
+# Global and detailed route of the free nets
+timed global_route
+set report $output/control_route_drc.rpt
+file delete $report
+set named {}
+if {[catch {timed detailed_route -output_drc $report -droute_end_iter 16 -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
     error "control: detailed routing stopped: $message"
   }
   set channel [open $log]
-  seek $channel $log_start
   set text [read $channel]
   close $channel
-  set named {}
   foreach {all inst_name pin_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text] {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
@@ -74,21 +193,57 @@ while {1} {
   if {![llength $named]} {
     error "control: DRT-1231 without a pin in the log"
   }
-  puts "control: DRT-1231 on [join $named {, }], routed again"
-  lappend rerouted {*}$named
-  timed reroute $named
+  puts "control: DRT-1231 on [join [lsort -unique $named] {, }]"
+} else {
+  if {![file isfile $report]} {
+    error "control: no DRC report"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set violations [llength [regexp -all -inline -line {^\s*violation type} $text]]
+  puts "control: detailed route ends with $violations violations"
+  if {$violations} {
+    foreach {all sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+      foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
+        if {[dict exists $held $name]} {
+          lappend named $name
+        }
+      }
+    }
+    if {![llength $named]} {
+      error "control: violations on routed nets only ($report)"
+    }
+  }
+}
+if {[llength $named]} {
+  set added {}
+  foreach name [lsort -unique $named] {
+    if {[lsearch -exact $release $name] < 0} {
+      lappend added $name
+    }
+  }
+  if {![llength $added]} {
+    error "control: the nets named were released already: [join [lsort -unique $named] {, }]"
+  }
+  set channel [open $output/control_release.txt w]
+  puts $channel [join [concat $release $added] \n]
+  close $channel
+  puts "control: round releases [llength $added] nets for the next: [join $added {, }]"
+  exit
 }
 
-set markers [llength [regexp -all -inline -line {^\s*violation type} \
-  [read [set channel [open $output/control_route_drc.rpt]]]]]
-close $channel
-if {$markers} {
-  error "control: detailed routing left $markers violations ($output/control_route_drc.rpt)"
+# Every held net gets its own wire back
+foreach name [dict keys $held] {
+  restore_net $name
 }
 if {![design_is_routed]} {
   error "control: design has unrouted nets"
 }
-puts "control: [llength [lsort -unique $rerouted]] nets routed again, $attempts DRT-1231 retries"
+set channel [open $output/control_rerouted.txt w]
+puts $channel [join [lsort [dict keys $routed]] \n]
+close $channel
+puts "control: [dict size $routed] nets routed, [llength $release] of them released by earlier rounds"
 
 # Fill and supplies
 set channel [open $output/control_fillers.txt]

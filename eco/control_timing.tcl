@@ -1,7 +1,10 @@
-# Slack of the ECO database in one mode at SS and FF, from extracted wires
-# usage: CONTROL_DB=db CONTROL_SPEF=spef CONTROL_MODE=func|shift|capture|extract CONTROL_REPORT=file
-#        openroad -exit eco/control_timing.tcl
+# Slack of the ECO database in one mode at one corner, from extracted wires
+# usage: CONTROL_DB=db CONTROL_SPEF=spef CONTROL_MODE=func|shift|capture|extract CONTROL_CORNER=SS|FF
+#        CONTROL_REPORT=file openroad -exit eco/control_timing.tcl
 # CONTROL_MODE=extract writes CONTROL_SPEF from the database.
+# One corner a session: with both loaded, the fast corner took the slow
+# corner's latency up to the divided cfg_clk, and read 4.2 ps of hold in shift
+# where sign-off, a corner at a time, reads 0.6 on release 1.0 (run control_signoff).
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set mode $::env(CONTROL_MODE)
@@ -20,26 +23,34 @@ if {$mode eq "extract"} {
   exit
 }
 
-# Liberty, slow and fast; the macros' typical views serve both
-define_corners slow fast
+# Liberty of one corner; the macros' typical views serve both
+set tag $::env(CONTROL_CORNER)
+set corner [dict get {SS slow FF fast} $tag]
+define_corners $corner
 suppress_message STA 1212
-foreach {corner tag} {slow SS fast FF} {
-  foreach vt {LVT RVT SLVT} {
-    foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_*.lib*] {
-      read_liberty -corner $corner $file
-    }
+foreach vt {LVT RVT SLVT} {
+  foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_*.lib*] {
+    read_liberty -corner $corner $file
   }
-  foreach macro {fakeregfile_32x46 fakeram_32x46 fakeram7_256x32} {
-    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-  }
+}
+foreach macro {fakeregfile_32x46 fakeram_32x46 fakeram7_256x32} {
+  read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
 }
 read_db $::env(CONTROL_DB)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+# An ICG whose SE is held at 1 (scan_en in shift) passes no clock edge in
+# OpenSTA, which would leave every register behind a clock gate untimed in
+# shift; sign-off times them. The gates' SE pins read 0 here, so that the
+# clocks reach those registers (run control_signoff: the worst shift hold
+# path, u_regs to u_axi_slave, then reads 0.60 ps as in sign-off).
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set_case_analysis 0 [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/SE]
+  }
 }
+read_spef -corner $corner $spef
 
 # New cells, from the edit step's list
 set added {}
@@ -53,7 +64,7 @@ if {[file isfile $list]} {
 }
 
 set report [open $::env(CONTROL_REPORT) w]
-foreach corner {slow fast} {
+foreach corner [list $corner] {
   foreach {side name} {max setup min hold} {
     set paths [find_timing_paths -scenes $corner -path_delay $side -sort_by_slack \
       -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
@@ -64,7 +75,7 @@ foreach corner {slow fast} {
 }
 
 # Paths through the new cells
-foreach corner {slow fast} {
+foreach corner [list $corner] {
   foreach {side name} {max setup min hold} {
     set worst ""
     foreach inst $added {
@@ -90,7 +101,7 @@ close $channel
 
 set channel [open $::env(CONTROL_REPORT) a]
 close $channel
-foreach corner {slow fast} {
+foreach corner [list $corner] {
   report_checks -scenes $corner -path_delay min -group_path_count 5 -format end >> $::env(CONTROL_REPORT)
   report_checks -scenes $corner -path_delay max -group_path_count 5 -format end >> $::env(CONTROL_REPORT)
 }

@@ -105,8 +105,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 is a functional ECO on release 1.0's routed database: new cells go to free sites and no 1.0 cell moves. Five inverters of u_regs fed only loads that the change moves to the per-block copies, so they drive nothing and are removed"
 except = ["u_regs._0872_", "u_regs._0875_", "u_regs._0877_", "u_regs._0878_", "u_regs._0879_"]
 
-# The ECO's own targets (run control_trial): 17 flops and 36 gates, the five
-# dead inverters, and the nets whose pins change
+# The ECO's own targets (runs control_trial and control_signoff): 17 flops and
+# 36 gates, the five dead inverters, and the nets routed again: the 107 whose
+# pins change, the five removed ones, and eight 1.0 nets whose wires stood in
+# the way of a new cell's pin, which the route's first round names
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -121,7 +123,7 @@ max = 5
 
 [[goal]]
 figure = "nets_rerouted"
-max = 112
+max = 120
 
 # Each new or changed line of the release 1.1 RTL, broken on the patched copy that make control-src
 # writes. A reset value of a per-block copy has no fault here: every copy is loaded as its block
