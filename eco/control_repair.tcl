@@ -8,7 +8,11 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set step $::env(CONTROL_STEP)
-set hold_margin 3.0
+# The aim is 3 ps of hold in every mode. The swaps lighten the clock branch of
+# the flops that they change, which moved a neighbour on the same branch from
+# 3.0 to 2.9 ps when the margin was 3 ps (run control_signoff), so the step
+# swaps every register under 4 ps.
+set hold_margin 4.0
 set setup_margin 40.0
 
 proc twin {master} {

@@ -79,41 +79,80 @@ proc free_net {name} {
   dict set routed $name 1
 }
 
-# Sets a net's wire aside and puts its shapes in its place as special wires
+# Sets a net's wire aside and puts its shapes in its place as special wires.
+# A net with a shape within a new cell's footprint on a layer that the cell's
+# own metal uses (M1, and M2 in the scan flops) is not held (returns -1): that
+# 1.0 wire now lies on the new cell's metal.
+# The router takes held wires and cells as fixed and does not check the two
+# against each other, so such a net must be routed again (run control_signoff:
+# held, they gave 19 shorts in sign-off's lvs).
 proc hold_net {net} {
-  global held
+  global held footprints
   set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
   set iterator [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
   set path_shape [odb::new_dbWirePathShape]
   $iterator begin $wire
-  set shapes 0
+  set boxes {}
+  set blocked 0
   while {[$iterator getNextPath $path]} {
     while {[$iterator getNextShape $path_shape]} {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
       if {[$shape isVia]} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
         set box [$via getBBox]
-        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+        lappend boxes [list via $via [expr {$x0 - [$box xMin]}] [expr {$y0 - [$box yMin]}]]
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        set layers [list [[$shape getTechLayer] getName]]
+        lappend boxes [list wire [$shape getTechLayer] $x0 $y0 $x1 $y1]
       }
-      incr shapes
+      if {!$blocked && ([lsearch -exact $layers M1] >= 0 || [lsearch -exact $layers M2] >= 0)} {
+        foreach footprint $footprints {
+          lassign $footprint fx0 fy0 fx1 fy1 used
+          if {$x0 < $fx1 && $x1 > $fx0 && $y0 < $fy1 && $y1 > $fy0} {
+            foreach layer $layers {
+              if {[lsearch -exact $used $layer] >= 0} {
+                set blocked 1
+              }
+            }
+            if {$blocked} {
+              break
+            }
+          }
+        }
+      }
     }
   }
   odb::delete_dbWirePathItr $iterator
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathShape $path_shape
+  if {$blocked} {
+    return -1
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach box $boxes {
+    if {[lindex $box 0] eq "via"} {
+      lassign $box kind via x y
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      lassign $box kind layer x0 y0 x1 y1
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+    }
+  }
   $wire detach
   # The first route's guides would ask the router for this net
   $net clearGuides
   $net setSpecial
   dict set held [$net getName] [list $wire $swire]
-  return $shapes
+  return [llength $boxes]
 }
 
 # Gives a held net back its own wire
@@ -130,13 +169,59 @@ proc restore_net {name} {
 foreach name [concat $touched $release] {
   free_net $name
 }
+# Routing layers that a master's pins and obstructions use
+proc master_layers {master} {
+  set layers {}
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL"} {
+      lappend layers [[$box getTechLayer] getName]
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL"} {
+          lappend layers [[$box getTechLayer] getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $layers]
+}
+
+# New cells' footprints, one M1 pitch wider on every side, with their layers
+set channel [open $output/control_cells.txt]
+set footprints {}
+set halo [expr {round(0.036 * [$block getDbUnitsPerMicron])}]
+foreach line [split [string trim [read $channel]] \n] {
+  set inst [$block findInst [lindex [split $line] 0]]
+  if {$inst eq "NULL"} {
+    error "control: no added cell [lindex [split $line] 0]"
+  }
+  set box [$inst getBBox]
+  lappend footprints [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] [master_layers [$inst getMaster]]]
+}
+close $channel
+if {![llength $footprints]} {
+  error "control: no added cell listed"
+}
+
 set shapes 0
+set covered {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $routed [$net getName]] || [$net getWire] eq "NULL"} {
     continue
   }
-  incr shapes [hold_net $net]
+  set count [hold_net $net]
+  if {$count < 0} {
+    lappend covered [$net getName]
+    free_net [$net getName]
+  } else {
+    incr shapes $count
+  }
 }
+puts "control: [llength $covered] 1.0 nets with wires or vias on a new cell's footprint and metal routed again: [join $covered {, }]"
 puts "control: [dict size $routed] nets to route ([llength $release] released by earlier rounds), [dict size $held] held with $shapes shapes"
 
 # The first route's pin-access catalog stays in the database beside the new
@@ -243,7 +328,7 @@ if {![design_is_routed]} {
 set channel [open $output/control_rerouted.txt w]
 puts $channel [join [lsort [dict keys $routed]] \n]
 close $channel
-puts "control: [dict size $routed] nets routed, [llength $release] of them released by earlier rounds"
+puts "control: [dict size $routed] nets routed: [llength $touched] changed, [llength $covered] on new footprints, [llength $release] released by earlier rounds"
 
 # Fill and supplies
 set channel [open $output/control_fillers.txt]
