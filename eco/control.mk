@@ -52,17 +52,37 @@ $(CONTROL_RESULTS)/6_0_edit.odb: $(CONTROL_FROM)/6_final.odb eco/control_edit.tc
 	  || { grep -E '^(\[ERROR|Error|control)' $(CONTROL_LOGS)/6_0_edit.log; exit 1; }
 	grep -E '^control: [0-9]' $(CONTROL_LOGS)/6_0_edit.log
 
-# Up to four rounds, each from the edited database: a round that ends on held
-# nets writes them to control_release.txt for the next, a clean one the database
-$(CONTROL_RESULTS)/6_0_route.odb: $(CONTROL_RESULTS)/6_0_edit.odb $(CONTROL_FROM)/6_1_fill.sdc eco/control_route.tcl
-	rm -f $@ $(CONTROL_RESULTS)/control_release.txt $(CONTROL_LOGS)/6_0_route_*.log
-	for round in 1 2 3 4; do \
+# Up to ten rounds: the first from the edited database, each later one from
+# the database of the round before, whose check in a session of its own found
+# markers between rerouted and held nets (eco/control_route.tcl has the rules).
+# At the limit the last round's database is taken with the markers that its
+# check lists, and sign-off's routing check judges them (run control_signoff:
+# two corner-spacing markers remained after ten rounds).
+$(CONTROL_RESULTS)/6_0_route.odb: $(CONTROL_RESULTS)/6_0_edit.odb $(CONTROL_FROM)/6_1_fill.sdc eco/control_route.tcl \
+    eco/control_route_check.tcl
+	rm -f $@ $(addprefix $(CONTROL_RESULTS)/,6_0_route_candidate.odb 6_0_route_previous.odb control_route_checked \
+	  control_release.txt control_repair_nets.txt control_round_nets.txt control_rerouted.txt) $(CONTROL_LOGS)/6_0_route_*.log
+	for round in 1 2 3 4 5 6 7 8 9 10; do \
 	  log=$(CONTROL_LOGS)/6_0_route_$$round.log; \
+	  rm -f $(CONTROL_RESULTS)/6_0_route_candidate.odb; \
 	  CONTROL_LOG=$$log $(CONTROL_OPENROAD) eco/control_route.tcl > $$log 2>&1 \
 	    || { grep -E '^(\[ERROR|Error|control)' $$log; exit 1; }; \
 	  grep -E '^control' $$log | sed "s/^/round $$round: /"; \
-	  test -f $@ && break; \
-	done; test -f $@
+	  test -f $(CONTROL_RESULTS)/6_0_route_candidate.odb || continue; \
+	  log=$(CONTROL_LOGS)/6_0_route_check_$$round.log; \
+	  $(CONTROL_OPENROAD) eco/control_route_check.tcl > $$log 2>&1 \
+	    || { grep -E '^(\[ERROR|Error|control)' $$log; exit 1; }; \
+	  grep -E '^control' $$log | sed "s/^/round $$round check: /"; \
+	  if test -f $(CONTROL_RESULTS)/control_route_checked; then \
+	    mv $(CONTROL_RESULTS)/6_0_route_candidate.odb $@; break; \
+	  fi; \
+	  mv $(CONTROL_RESULTS)/6_0_route_candidate.odb $(CONTROL_RESULTS)/6_0_route_previous.odb; \
+	done; \
+	if test ! -f $@ && test -f $(CONTROL_RESULTS)/6_0_route_previous.odb; then \
+	  echo "round limit: the last round's database is taken; its check's markers between rerouted and held nets remain"; \
+	  echo "(build/.../control_route_check.rpt, control_repair_nets.txt), for sign-off's routing check to judge"; \
+	  mv $(CONTROL_RESULTS)/6_0_route_previous.odb $@; \
+	fi; test -f $@
 
 # A SPEF line that names an instance or net missing from the database leaves
 # that net without parasitics (STA-1648, STA-1650): such a log fails the step

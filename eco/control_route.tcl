@@ -6,13 +6,15 @@
 # the routed database with every wire free, the detailed router reworks
 # hundreds of untouched nets (run control_trial); held so, it cannot.
 #
-# One session is one round. Where a round ends with violations against held
-# nets (a new cell's pin that no route reaches past a 1.0 wire), or stops on a
-# pin without an access point (DRT-1231), the nets that it names are added to
-# control_release.txt and the round ends without a database; the next round
-# starts again from the edited database and routes them too, with their wires
-# removed. A clean round gives every held net its own wire back and writes
-# 6_0_route.odb. make runs at most four rounds.
+# One session is one round. The first starts from the edited database. Where
+# a round ends with violations against held nets (a new cell's pin that no
+# route reaches past a 1.0 wire) or stops on a pin without an access point
+# (DRT-1231), the held nets named are added to the round's list and the round
+# runs again. A round that routes clean writes its database, which
+# eco/control_route_check.tcl reads in a session of its own; where the
+# router's checker finds markers between a rerouted and a held net, the next
+# round starts from that database and routes the nets of those markers only.
+# make runs at most ten rounds.
 #
 # usage: CONTROL_INPUT=1.0 results CONTROL_OUTPUT=dir CONTROL_LOG=file
 #        openroad -exit eco/control_route.tcl > file
@@ -46,7 +48,15 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeregfile_32x46 fakeram_32x46 fakeram7_256x32} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_db $output/6_0_edit.odb
+# A later round starts from the previous round's database, whose check found
+# markers between rerouted and held nets, and routes only the nets of those
+# markers (control_repair_nets.txt, both sides), every other net held
+set repair [file isfile $output/control_repair_nets.txt]
+if {$repair} {
+  read_db $output/6_0_route_previous.odb
+} else {
+  read_db $output/6_0_edit.odb
+}
 read_sdc $input/6_1_fill.sdc
 set block [ord::get_db_block]
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -56,11 +66,16 @@ set_routing_layers -signal M2-M7
 set channel [open $output/control_nets.txt]
 set touched [split [string trim [read $channel]] \n]
 close $channel
+# Nets that a round before named, for this one
+set release_file [expr {$repair ? "$output/control_repair_nets.txt" : "$output/control_release.txt"}]
 set release {}
-if {[file isfile $output/control_release.txt]} {
-  set channel [open $output/control_release.txt]
+if {[file isfile $release_file]} {
+  set channel [open $release_file]
   set release [split [string trim [read $channel]] \n]
   close $channel
+}
+if {$repair} {
+  set touched {}
 }
 
 # Nets to route, and nets held: name -> {wire swire}
@@ -206,6 +221,10 @@ close $channel
 if {![llength $footprints]} {
   error "control: no added cell listed"
 }
+# From a routed round on, the wires on the new cells are the router's own
+if {$repair} {
+  set footprints {}
+}
 
 set shapes 0
 set covered {}
@@ -311,7 +330,7 @@ if {[llength $named]} {
   if {![llength $added]} {
     error "control: the nets named were released already: [join [lsort -unique $named] {, }]"
   }
-  set channel [open $output/control_release.txt w]
+  set channel [open $release_file w]
   puts $channel [join [concat $release $added] \n]
   close $channel
   puts "control: round releases [llength $added] nets for the next: [join $added {, }]"
@@ -322,13 +341,25 @@ if {[llength $named]} {
 foreach name [dict keys $held] {
   restore_net $name
 }
+
 if {![design_is_routed]} {
   error "control: design has unrouted nets"
 }
-set channel [open $output/control_rerouted.txt w]
+# This round's nets, for the check, and every net rerouted since the edit
+set channel [open $output/control_round_nets.txt w]
 puts $channel [join [lsort [dict keys $routed]] \n]
 close $channel
-puts "control: [dict size $routed] nets routed: [llength $touched] changed, [llength $covered] on new footprints, [llength $release] released by earlier rounds"
+set all [dict keys $routed]
+if {$repair} {
+  set channel [open $output/control_rerouted.txt]
+  lappend all {*}[split [string trim [read $channel]] \n]
+  close $channel
+}
+set channel [open $output/control_rerouted.txt w]
+puts $channel [join [lsort -unique $all] \n]
+close $channel
+puts "control: [dict size $routed] nets routed: [llength $touched] changed, [llength $covered] on new footprints, [llength $release] named by earlier rounds;\
+  [llength [lsort -unique $all]] rerouted since the edit"
 
 # Fill and supplies
 set channel [open $output/control_fillers.txt]
@@ -337,4 +368,6 @@ close $channel
 timed filler_placement $fillers
 check_placement
 global_connect
-write_db $output/6_0_route.odb
+# eco/control_route_check.tcl reads it in a session of its own before make
+# takes it as 6_0_route.odb
+write_db $output/6_0_route_candidate.odb
