@@ -114,3 +114,8 @@ the touched ones route, for example in a scratch session read from DEF with the 
 into special nets, and to copy the new wires back. The other is attempt 4's full reroute, which
 routes clean, as a stage of make, with the goal nets_rerouted set to what it reroutes and the
 timing of the whole block measured again.
+
+The first way became the route stage of make, with rules that the trial had not met: 1.0 nets
+whose wires lie on the new cells' own metal are routed too, the router's pin-access records of the
+first route are cleared, and a check after each round routes again the nets of any marker between
+a rerouted and a held net. Its record is run control_signoff.

@@ -188,11 +188,20 @@ detailed routing.
      - 
      - 
    * - `control_trial <control_trial.rst>`_
-     - release 1.1 ECO edit and route on a copy of the 1.0 database (route stopped, three
-       attempts)
+     - release 1.1 ECO edit and route on a copy of the 1.0 database (three incremental
+       attempts stopped; a full reroute routed clean in a scratch folder)
      - 
      - 
      - 
      - 
      - 563 (router, iteration 1)
      - 
+   * - `control_signoff <control_signoff.rst>`_
+     - release 1.1 ECO as make builds it: held-net route, Vt repair, sign-off and own checks
+       (@@VERDICT@@)
+     - @@SETUP@@
+     - 0
+     - @@HOLD@@
+     - 0
+     - 0 (router and DRC)
+     - @@AREA@@

@@ -27,8 +27,12 @@ Makefile's default). Release 1.0's own database
 can no longer be rebuilt. The database that `make finish eco` builds now passes sign-off and every
 one of the project's own checks (run rebuild_signoff), and the table below comes from that run.
 
-**Release 1.1**, block-aligned CONTROL as a functional ECO on that database, is **not signed
-off**. Done so far:
+**Release 1.1**, block-aligned CONTROL as a functional ECO on that database, is built by make and
+**not signed off** (run control_signoff). `signoff run signoff/rxeq_slice_control.toml` passes
+every check but one, and gives @@VERDICT@@: its routing check finds two corner-spacing markers
+between a rerouted and a held wire, which signoff/pending holds open, so the `--release` run is
+refused and was not run. The project's own checks pass on the ECO database, and the hand-off
+views are built from it and read back.
 
 - The RTL change is a patch (eco/control.patch) that `make control-src` applies to a copy in
   build/eco/src. The specification's LMS equations, the interface and the reference model take
@@ -40,33 +44,42 @@ off**. Done so far:
 - The ECO script (eco/control_edit.tcl) adds 17 flops and 36 gates to the 1.0 routed database by
   query, with the patched RTL's register names, on the leaf clock nets and chains of the flops
   beside them, with every 1.0 cell locked, and removes five inverters of u_regs that the change
-  leaves without load. Sign-off's equiv proves the edited database equal to
-  the synthesis of the patched RTL, and frozen finds no 1.0 cell moved (run control_trial).
-- The ECO's own sign-off configuration is signoff/rxeq_slice_control.toml (variant
-  rxeq_slice-control) with the same limits, a `[frozen]` table on the 1.0 database and the goals
-  that control_trial derives.
+  leaves without load.
+- The route (eco/control_route.tcl) holds every other net as special wires that the router
+  cannot change and routes only the nets that the change needs: the 107 whose pins changed, 76
+  1.0 nets whose wires lie on the new cells' own metal, and those that its rounds name
+  (270 nets in all, ten rounds, no router violation). Two corner-spacing markers between a
+  rerouted and a held net remain (Known limits). The repair (eco/control_repair.tcl) swaps 17
+  flops to their RVT twins, which keep the footprint, for at least 3 ps of hold in every mode. No
+  buffer was added and no 1.0 cell moved.
+- Sign-off of the ECO database: equiv against the synthesis of the patched RTL, frozen against
+  the 1.0 database (cells_added 53, cells_removed 5, cells_resized 17, the Vt swaps, cells_moved 0,
+  nets_rerouted 270), and every other check in func, shift and capture but routing pass. Setup
+  +20.4 ps at SS in func and capture (1.0 rebuilt: +21.2), hold +3.5 ps at FF in shift (1.0
+  rebuilt: +0.6).
+- The hand-off views in build/views/ come from the ECO database (`make views`), and each reads
+  back.
 
-Open: the ECO's route is not a working stage yet. Removing the wires of only the 107 nets whose pins
-changed is not enough, because the detailed router, started again on the routed database, reworks
-hundreds of clock nets around the clock gates across the die and stops on DRT-1231 in a net that the
-ECO did not touch (three attempts in run control_trial). A fourth attempt, a full reroute that keeps
-the first route's guides, routed clean in 53 minutes in a scratch folder, but it is not yet a stage
-of make, and its database has not been timed, repaired or signed off. So `make signoff` stops at the
-ECO's route, the ECO's sign-off, the hand-off views of the ECO database and the release run have not
-run, and runs/signoff.csv holds release 1.0's rebuilt figures only.
-Until the ECO routes, the hand-off views are release 1.0's:
-`make views FINAL_RESULTS=build/flow/results/asap7/rxeq_slice/eco`, and
-`signoff run signoff/rxeq_slice.toml` signs off that database. signoff/pending lists what the ECO's
-configuration cannot pass without a routed ECO database.
+The figures of the table below are release 1.0's (run rebuild_signoff) unless a row names
+control_signoff.
 
 Known limits:
 
-- The ECO's route, above. The next step is either to hold every untouched net while the touched
-  ones route (for example from DEF with the held nets as special nets), or to make attempt 4's full
-  reroute the stage, with its goal and the whole block's timing set anew.
-- Hold in shift mode at FF is +0.6 ps on the rebuilt database (release 1.0: +0.8 ps), on a path
-  from the dsp tree to the cfg tree. The release 1.1 repair step (Vt swaps to 3 ps in every mode)
-  has not run.
+- Two corner-spacing markers (0.020 um on M2 and M3) between a rerouted and a held net remain on
+  the ECO database: the router keeps minimum spacing but not corner spacing from the held wires,
+  and the route's ten rounds brought 53 such markers down to these two. signoff/pending holds
+  sign-off's routing check open on them, so `signoff run --release` is refused. The next step is a
+  round that reroutes every held net near a remaining marker, not only its two nets.
+- The ECO's route routes 270 nets, not only the 107 whose pins changed, which the plan's rule
+  (review finding E2) asked for: 76 1.0 nets lie on the new scan flops' own metal, and the others
+  are those that the router's checker pairs with a rerouted net once the held wires are back (run
+  control_signoff). The route and repair ran once at 10 threads; that they repeat byte for byte is
+  not shown.
+- The repair's own timing reads the clock gates' SE pins as 0, since OpenSTA passes no clock edge
+  through a gate whose SE is held at 1 (shift). Sign-off times those registers itself. The
+  thinnest hold margin of release 1.1 is +3.5 ps in shift at FF, from the input port cfg_wdata[10]
+  to u_axi_slave/request_data[10], which no Vt swap reaches (it rests on the input's minimum
+  delay in the port budget).
 - CI takes about 30 minutes (a rehearsal on a loaded machine took 31), above the 20 minutes it
   aims at, because the benches of the two configurations run one after the other. Side by side,
   their mutant checks stopped once in the sign-off command.
@@ -103,8 +116,8 @@ the specification now holds as a goal (at most 23,515 um2). The L die within it 
 
 ## Targets and results
 
-Release 1.0's database as `make` builds it now (run rebuild_signoff). Release 1.1 has no routed
-database yet, and its bench figures are in the last rows.
+Release 1.0's database as `make` builds it now (run rebuild_signoff), and release 1.1's in the
+last rows (runs control_bench and control_signoff).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -129,7 +142,12 @@ database yet, and its bench figures are in the last rows.
 | release 1.1 bench, 12 runs | all pass | all pass | control_bench |
 | release 1.1 coverage | at least release 1.0's | 99.78% of lines, 99.31% of branches | control_bench |
 | release 1.1 mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | control_bench |
-| release 1.1 ECO | SIGNOFF PASS of rxeq_slice-control | not run, the route does not finish | control_trial |
+| release 1.1 setup slack, func and capture, SS | not negative | +20.4 ps | control_signoff |
+| release 1.1 hold slack, all modes and corners | not negative, aim 3 ps | +3.5 ps (shift, FF, input cfg_wdata[10]) | control_signoff |
+| release 1.1 ECO goals | cells_moved 0, cells_added 53, cells_removed 5, nets_rerouted 270 | 0, 53, 5, 270 (17 cells resized by the Vt swaps) | control_signoff |
+| release 1.1 routing, LVS, DRC | no violation | routing: 2 corner-spacing markers (pending); LVS pass; DRC @@DRC@@ | control_signoff |
+| release 1.1 power, IR drop | IR at most 3% | @@POWER@@ | control_signoff |
+| release 1.1 sign-off verdict | SIGNOFF PASS | @@VERDICT@@ | control_signoff |
 
 ## Building and testing
 
@@ -142,12 +160,13 @@ committed.
 | command | what it does |
 |---|---|
 | `make check` | the test command, run by CI: sign-off's lock, design, bench, coverage and mutants checks of both configurations, one after the other, beside the flow through global placement, then `signoff run --early` on the placed database and the floorplan and scan check |
-| `make signoff` | from a clean checkout, the 1.0 flow to GDS with its ECO stage, the release 1.1 ECO on that database, the hand-off views of the ECO database, then `signoff run --record` of both configurations and the project's own checks on the ECO database. It stops at the ECO's route for now (see Status). A dry run (`make -n signoff`) runs nothing |
+| `make signoff` | from a clean checkout, the 1.0 flow to GDS with its ECO stage, the release 1.1 ECO on that database, the hand-off views of the ECO database, then `signoff run --record` of both configurations and the project's own checks on the ECO database. The release run is `signoff run signoff/rxeq_slice_control.toml --release` after it. A dry run (`make -n signoff`) runs nothing |
 | `make` | the cases, the flow to GDS, the ECO and the hand-off views in build/views/ |
 | `make finish`, `make eco` | release 1.0's routed database, and its ECO stage (flow/eco.tcl) |
 | `make control-src`, `make control-synth` | the patched copy of the RTL and bench in build/eco/src, and its synthesis, the reference for equivalence |
-| `make control-edit`, `make control-route`, `make control` | release 1.1's ECO on the 1.0 database: edit and placement, route, then Vt repair, final report and GDS |
+| `make control-edit`, `make control-route`, `make control` | release 1.1's ECO on the 1.0 database: edit and placement, route (every other net held), then Vt repair, final report and GDS |
 | `make control-timing` | slack of the ECO's routed database in func, shift and capture at SS and FF |
+| `make control-picture` | the picture of the ECO for its run record: the added cells and the wires of the rerouted nets |
 | `make views` | the hand-off views of the routed block, each read back: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC per mode and the scan chain description |
 | `make own-checks` | the project's own checks on the ECO database (table below) |
 | `make test`, `make test-control` | `signoff run --only lock,design,bench,coverage,mutants` of release 1.0's and release 1.1's configuration |
@@ -180,9 +199,11 @@ and each was seen to fail once on a bad input.
 | scripts/occ_sim.sh | the OCC zero-delay simulation on the routed netlist's OCCs (exact pulse counts, none while scan_en is high, no partial pulse, entering and leaving test mode) |
 | scripts/xcheck_sim.sh | a four-state Icarus run with no unknown control output after each reset, on the RTL and on the routed netlist |
 
-All of them pass on the routed design of rebuild_signoff. On the ECO database they have not run. The scan and OCC simulations are
+All of them pass on the routed design of rebuild_signoff and on the ECO database (run
+control_signoff). The scan and OCC simulations are
 zero-delay, so the lock-up latches' timing and shift hold rest on sign-off's shift mode. The
 four-state run judges control outputs only, and the netlist's decisions and AXI responses are
 unknown in 168 samples while idle.
 
-Nothing is open, so there is no signoff/pending file.
+signoff/pending holds one row: the ECO configuration's routing check, open on the route's two
+corner-spacing markers.
