@@ -245,7 +245,44 @@ Sign-off
 ``signoff run signoff/rxeq_slice_control.toml -j 10 --record`` on the final database (after the
 repair), with signoff/pending holding the routing check open on the route's two markers::
 
-@@SIGNOFF@@
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 25 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 38 s
+   PASS  grid         7 of 7 items passed, 98 s
+   PASS  parasitics   3 of 3 items passed, 100 s
+   PASS  electrical   19 of 19 items passed, 105 s
+   PASS  slack        54 of 54 items passed, 108 s
+   PASS  design       14 of 14 items passed, 109 s
+   PASS  corners      14 of 14 items passed, 114 s
+   PASS  crossings    9 of 9 items passed, 116 s
+   PASS  frozen       6 of 6 items passed, 118 s
+   PASS  lvs          7 of 7 items passed, 180 s
+   PASS  constrained  26 of 26 items passed, 582 s
+   PASS  clocks       27 of 27 items passed, 583 s
+   PASS  exceptions   3 of 3 items passed, 583 s
+   PASS  sdc          35 of 35 items passed, 583 s
+   PASS  bench        18 of 18 items passed, 842 s
+   PASS  macros       15 of 15 items passed, 993 s
+   PASS  coverage     3 of 3 items passed, 1123 s
+   PASS  gatesim      24 of 24 items passed, 1125 s
+   PASS  drc          3 of 3 items passed, 1142 s
+   PASS  equiv        6 of 6 items passed, 1179 s
+   PASS  power        6 of 6 items passed, 1193 s
+   OPEN  routing      5 of 7 items passed, 1211 s
+           fail rules/Corner_Spacing/M2: 1: u_ffe/_04294_ and u_ffe/net5663 at 151.625 41.985 um [open]
+           fail rules/Corner_Spacing/M3: 1: net6220 and u_ffe/_04167_ at 156.735 47.279 um [open]
+   PASS  mutants      2 of 2 items passed, 1213 s
+   PASS  rtl          6 of 6 items passed, 1248 s
+   PASS  ir           2 of 2 items passed, 1266 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       27 of 27 items passed, 1732 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN rxeq_slice-control (not signed off): 29 passed; open: routing; not applicable:
+   antenna, rebuilt, levels, record
 
 Sign-off's routing check finds exactly the two markers that the route's last check left (M2,
 u_ffe/_04294_ and u_ffe/net5663 at 151.625 41.985 um; M3, net6220 and u_ffe/_04167_ at 156.735
@@ -281,6 +318,35 @@ The worst hold is the input cfg_wdata[10] to u_axi_slave/request_data[10] in shi
 coef_read_data[18], and u_regs/response_data[7] to u_axi_slave/rdata[7] in shift). Release 1.0
 read +12.8 ps of setup and +0.77 ps of hold (release_signoff), its rebuild +21.2 and +0.6
 (rebuild_signoff).
+
+.. list-table:: Against the rebuilt 1.0 database (rebuild_signoff), from runs/signoff.csv
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - rebuild_signoff
+     - control_signoff
+   * - Worst setup, SS
+     - +21.2 ps
+     - +20.4 ps
+   * - Worst hold, FF
+     - +0.60 ps (shift)
+     - +3.54 ps (shift, input cfg_wdata[10])
+   * - Cell area
+     - 9,503.0 um2
+     - 9,512.9 um2
+   * - Wire length
+     - 264,564 um
+     - 265,710 um
+   * - Power, workload at TT
+     - 99.73 mW
+     - 99.76 mW
+   * - Synthesized cells
+     - 64,750
+     - 64,483 (the patched RTL's synthesis, the reference for equiv)
+   * - IR drop, VSS
+     - 1.67%
+     - 1.67% (11.7 mV)
 
 ``signoff run --release`` was not run: the release bars refuse any open item, and the routing row
 is open.

@@ -198,10 +198,10 @@ detailed routing.
      - 
    * - `control_signoff <control_signoff.rst>`_
      - release 1.1 ECO as make builds it: held-net route, Vt repair, sign-off and own checks
-       (@@VERDICT@@)
-     - @@SETUP@@
+       (SIGNOFF OPEN: 29 checks pass, routing open on two markers)
+     - +20.4
      - 0
-     - @@HOLD@@
+     - +3.5 (shift, FF)
      - 0
-     - 0 (router and DRC)
-     - @@AREA@@
+     - 2 (sign-off's routing check), DRC 0
+     - 10,689 (9,589 cells + 1,100 macros)

@@ -29,7 +29,7 @@ one of the project's own checks (run rebuild_signoff), and the table below comes
 
 **Release 1.1**, block-aligned CONTROL as a functional ECO on that database, is built by make and
 **not signed off** (run control_signoff). `signoff run signoff/rxeq_slice_control.toml` passes
-every check but one, and gives @@VERDICT@@: its routing check finds two corner-spacing markers
+every check but one, and gives SIGNOFF OPEN (29 checks passed, routing open): its routing check finds two corner-spacing markers
 between a rerouted and a held wire, which signoff/pending holds open, so the `--release` run is
 refused and was not run. The project's own checks pass on the ECO database, and the hand-off
 views are built from it and read back.
@@ -73,8 +73,10 @@ Known limits:
 - The ECO's route routes 270 nets, not only the 107 whose pins changed, which the plan's rule
   (review finding E2) asked for: 76 1.0 nets lie on the new scan flops' own metal, and the others
   are those that the router's checker pairs with a rerouted net once the held wires are back (run
-  control_signoff). The route and repair ran once at 10 threads; that they repeat byte for byte is
-  not shown.
+  control_signoff). The route ran once at 10 threads, and its run stopped at the round limit
+  before the rule that takes the last round's database was added; that database was taken by
+  hand, as the rule now does. A clean-checkout `make signoff` with these stages, and a second
+  build to show they repeat byte for byte, have not been run.
 - The repair's own timing reads the clock gates' SE pins as 0, since OpenSTA passes no clock edge
   through a gate whose SE is held at 1 (shift). Sign-off times those registers itself. The
   thinnest hold margin of release 1.1 is +3.5 ps in shift at FF, from the input port cfg_wdata[10]
@@ -145,9 +147,9 @@ last rows (runs control_bench and control_signoff).
 | release 1.1 setup slack, func and capture, SS | not negative | +20.4 ps | control_signoff |
 | release 1.1 hold slack, all modes and corners | not negative, aim 3 ps | +3.5 ps (shift, FF, input cfg_wdata[10]) | control_signoff |
 | release 1.1 ECO goals | cells_moved 0, cells_added 53, cells_removed 5, nets_rerouted 270 | 0, 53, 5, 270 (17 cells resized by the Vt swaps) | control_signoff |
-| release 1.1 routing, LVS, DRC | no violation | routing: 2 corner-spacing markers (pending); LVS pass; DRC @@DRC@@ | control_signoff |
-| release 1.1 power, IR drop | IR at most 3% | @@POWER@@ | control_signoff |
-| release 1.1 sign-off verdict | SIGNOFF PASS | @@VERDICT@@ | control_signoff |
+| release 1.1 routing, LVS, DRC | no violation | routing: 2 corner-spacing markers (pending); LVS pass; DRC pass | control_signoff |
+| release 1.1 power, IR drop | IR at most 3% | 99.8 mW (macros an estimate), IR drop 1.67% (11.7 mV, VSS) | control_signoff |
+| release 1.1 sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (29 checks passed, routing open) | control_signoff |
 
 ## Building and testing
 
