@@ -52,17 +52,19 @@ $(CONTROL_RESULTS)/6_0_edit.odb: $(CONTROL_FROM)/6_final.odb eco/control_edit.tc
 	  || { grep -E '^(\[ERROR|Error|control)' $(CONTROL_LOGS)/6_0_edit.log; exit 1; }
 	grep -E '^control: [0-9]' $(CONTROL_LOGS)/6_0_edit.log
 
-# Up to ten rounds: the first from the edited database, each later one from
-# the database of the round before, whose check in a session of its own found
-# markers between rerouted and held nets (eco/control_route.tcl has the rules).
-# At the limit the last round's database is taken with the markers that its
-# check lists, and sign-off's routing check judges them (run control_signoff:
-# two corner-spacing markers remained after ten rounds).
+# Up to twenty rounds: the first from the edited database, each later one
+# from the database of the round before, whose check in a session of its own
+# found markers between rerouted and held nets (eco/control_route.tcl and
+# eco/control_route_check.tcl have the rules). At the limit the last round's
+# database is taken with the markers that its check lists, and sign-off's
+# routing check judges them (run control_signoff: ten rounds without the rule
+# for returning markers left two).
 $(CONTROL_RESULTS)/6_0_route.odb: $(CONTROL_RESULTS)/6_0_edit.odb $(CONTROL_FROM)/6_1_fill.sdc eco/control_route.tcl \
     eco/control_route_check.tcl
 	rm -f $@ $(addprefix $(CONTROL_RESULTS)/,6_0_route_candidate.odb 6_0_route_previous.odb control_route_checked \
-	  control_release.txt control_repair_nets.txt control_round_nets.txt control_rerouted.txt) $(CONTROL_LOGS)/6_0_route_*.log
-	for round in 1 2 3 4 5 6 7 8 9 10; do \
+	  control_release.txt control_repair_nets.txt control_round_nets.txt control_rerouted.txt control_check_history.txt) \
+	  $(CONTROL_LOGS)/6_0_route_*.log
+	for round in $$(seq 1 20); do \
 	  log=$(CONTROL_LOGS)/6_0_route_$$round.log; \
 	  rm -f $(CONTROL_RESULTS)/6_0_route_candidate.odb; \
 	  CONTROL_LOG=$$log $(CONTROL_OPENROAD) eco/control_route.tcl > $$log 2>&1 \

@@ -14,7 +14,7 @@
 # eco/control_route_check.tcl reads in a session of its own; where the
 # router's checker finds markers between a rerouted and a held net, the next
 # round starts from that database and routes the nets of those markers only.
-# make runs at most ten rounds.
+# make runs at most twenty rounds.
 #
 # usage: CONTROL_INPUT=1.0 results CONTROL_OUTPUT=dir CONTROL_LOG=file
 #        openroad -exit eco/control_route.tcl > file
