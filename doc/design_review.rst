@@ -230,18 +230,20 @@ ECO on the 1.0 routed database. Its review found E1 to E4.
        clock net. Hold on released cells is mended by Vt swaps before any buffer. Placement and
        route were tried on a copy of the 1.0 database first.
      - Partly met, with a wider rule than the plan's. The edit works by query on the 1.0
-       database and is proved equal to the patched RTL (``equiv`` pass, runs control_trial and
-       control_signoff).
+       database and is proved equal to the patched RTL (``equiv`` pass, runs control_trial,
+       control_signoff and control_release).
        Removing wires only of the 107 changed nets was not enough: started on the routed
        database, the router reworked hundreds of untouched nets and did not finish (three
        attempts, run control_trial). The route stage now holds every other net as special wires
        that the router cannot change, and routes the 107 nets, the 76 1.0 nets whose wires lie on
        the new cells' own metal (held, they shorted to the new flops: 19 shorts in ``lvs``), and
        in later rounds the nets that the router's checker pairs with a held wire (the router
-       keeps no corner spacing from held wires): 270 nets in ten rounds, and ``frozen`` finds no
-       moved cell (run control_signoff). Two corner-spacing markers between a rerouted and a held
-       net remain, and sign-off's routing check is held open on them. No hold buffer
-       was needed; 17 Vt swaps raise the hold margin to 3.5 ps or more in every mode (E4).
+       keeps no corner spacing from held wires), with the held nets within 0.25 um of those
+       markers after a round that left no fewer: 296 nets in 13 rounds. Sign-off's ``routing``,
+       ``lvs`` and ``frozen`` pass, and ``frozen`` finds no moved cell (run control_release; run
+       control_signoff's ten rounds without the 0.25 um rule had left two corner-spacing
+       markers). No hold buffer was needed; 17 Vt swaps raise the hold margin to 3.5 ps or more
+       in every mode (E4).
    * - E3
      - Resetting the per-block copies to CONTROL's reset fields (steps 11) would change the reset
        of 1.0's step registers (0), which is released logic, and the patch and the plan would
@@ -250,8 +252,9 @@ ECO on the 1.0 routed database. Its review found E1 to E4.
      - Only the new adapt copies reset, to 0. The step registers keep 1.0's reset, since they are
        loaded at block 0's first sample before any use.
      - The patch resets the adapt copies only. ``equiv`` between the ECO database and the
-       synthesis of the patched RTL: pass (runs control_trial and control_signoff). Four-state
-       runs of the patched RTL and of the ECO netlist: pass (run control_signoff).
+       synthesis of the patched RTL: pass (runs control_trial, control_signoff and
+       control_release). Four-state runs of the patched RTL and of the ECO netlist: pass (runs
+       control_signoff and control_release).
    * - E4
      - The 1.0 ECO script locks only cells whose type is unchanged before legalizing, so a released
        cell that repair upsizes can move and fail the frozen placement check.
@@ -261,4 +264,4 @@ ECO on the 1.0 routed database. Its review found E1 to E4.
      - ``frozen`` on the ECO database: no 1.0 cell moved (cells_moved 0), only the five
        inverters that the change leaves without load are removed, as listed, and the 17 resized
        cells are the repair's Vt swaps (16 u_regs/response_data flops and one u_ifft flop, SDFHx1
-       L to R), which keep the footprint (run control_signoff).
+       L to R), which keep the footprint (runs control_signoff and control_release).

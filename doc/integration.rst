@@ -17,18 +17,16 @@ now met its limit while a pending row still held it open. The row was removed fo
 Every figure names the run that made it.
 
 Release 1.1 (CONTROL taken once per block, as a functional ECO on the rebuilt 1.0 database) is
-built and its hand-off views come from the ECO database (``make views``, read back), but it is not
-signed off: sign-off passes every other check and holds its routing check open on two
-corner-spacing markers between a rerouted and a held wire (run control_signoff). Until that is
-closed, the chip can floorplan and time with the 1.1 views, which change no pin, outline or macro,
-but should not release a GDS with them. The ECO keeps the outline, the pins, the macros, the
-grid and every 1.0 cell in place: it adds 53 cells in free sites of u_ffe, u_dfe and u_regs,
-removes five dead inverters, swaps 17 flops to their RVT twins and reroutes only the nets that the
-change needs. The figures in these notes are closure_signoff's unless they name another run; a
+signed off on the ECO database (run control_release), and its hand-off views come from that
+database (``make views``, read back). The ECO keeps the outline, the pins, the macros, the grid
+and every 1.0 cell in place: it adds 53 cells in free sites of u_ffe, u_dfe and u_regs, removes
+five dead inverters, swaps 17 flops to their RVT twins and reroutes only the nets that the change
+needs (296). The figures in these notes are closure_signoff's unless they name another run; a
 rebuild of release 1.0 no longer gives closure_signoff's own database (run rebuild_determinism),
-and the ECO database's own figures are in run control_signoff. Take the views from one database and
-its own SPEF, never mixed across builds. The interface specification describes release 1.1's
-CONTROL.
+and the ECO database's own figures are in run control_release. A clean checkout gives the same
+databases and the same Liberty, LEF and netlist views byte for byte (run clean_rebuild). Take the
+views from one database and its own SPEF, never mixed across builds. The interface specification
+describes release 1.1's CONTROL.
 
 Outline and pins
 ----------------
@@ -596,8 +594,8 @@ Sign-off passes without judging these points, and the chip team should know them
 * Hold in shift mode at FF was +0.8 ps in release 1.0 (run closure_signoff), on the chain link
   from u_regs/response_data to u_axi_slave/rdata. Release 1.1's repair swaps those flops to RVT
   and reads every mode: its thinnest hold margin is +3.5 ps in shift at FF, from the input
-  cfg_wdata[10] (run control_signoff). The chip's own variation needs that margin or its own
-  derate.
+  cfg_wdata[10] (runs control_signoff and control_release). The chip's own variation needs that
+  margin or its own derate.
 * The SRAM power, and with it the total power and the IR drop, are estimates resting on the kit's
   typical-only SRAM views and the specification's figure for each macro.
 * The cfg registers arrive 28.6 ps after the dsp_clk mean at SS (run closure_signoff), because the

@@ -205,3 +205,29 @@ detailed routing.
      - 0
      - 2 (sign-off's routing check), DRC 0
      - 10,689 (9,589 cells + 1,100 macros)
+   * - `control_route_rounds <control_route_rounds.rst>`_
+     - tries on round 10's database of control_signoff to remove its two corner-spacing markers
+       (a 0.25 um release then plain rounds routed clean; the others stopped)
+     - 
+     - 
+     - 
+     - 
+     - 0 markers (one try)
+     - 
+   * - `control_release <control_release.rst>`_
+     - release 1.1 ECO as make builds it, route clean in 13 rounds (296 nets), Vt repair, sign-off
+       and own checks (SIGNOFF PASS)
+     - +20.4
+     - 0
+     - +3.5 (shift, FF)
+     - 0
+     - 0 (sign-off's routing check), DRC 0
+     - 10,689 (9,589 cells + 1,100 macros)
+   * - `clean_rebuild <clean_rebuild.rst>`_
+     - clean checkout: release 1.0 and the release 1.1 ECO rebuilt byte for byte, make signoff
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

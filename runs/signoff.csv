@@ -27,11 +27,11 @@ rxeq_slice-control,core_area_um2,22171.7
 rxeq_slice-control,die_area_um2,23514.7
 rxeq_slice-control,excepted_endpoints,3112
 rxeq_slice-control,exceptions,19
-rxeq_slice-control,hold_slack_ns,0.003539
+rxeq_slice-control,hold_slack_ns,0.003509
 rxeq_slice-control,max_delays_ns,0.94
 rxeq_slice-control,period_ns,0.941176
-rxeq_slice-control,power_mw,99.7646
-rxeq_slice-control,setup_slack_ns,0.020427
+rxeq_slice-control,power_mw,99.7645
+rxeq_slice-control,setup_slack_ns,0.020383
 rxeq_slice-control,synth_cells,64483
 rxeq_slice-control,timed_endpoints,48006
-rxeq_slice-control,wire_length_um,265710
+rxeq_slice-control,wire_length_um,265705

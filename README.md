@@ -21,18 +21,21 @@ in [doc/interface.rst](doc/interface.rst), the plan's review in
 
 **Release 1.0** is commit 4de7d9e, signed off (runs release_signoff and release_1.0). Two builds of
 one commit did not give the same database, because the scan stitch step deleted its spare ties in
-address order (run rebuild_determinism). That is fixed, and the flow now repeats byte for byte up
-to the clock tree, and in content through global routing, at a fixed thread count (10, the
-Makefile's default). Release 1.0's own database
-can no longer be rebuilt. The database that `make finish eco` builds now passes sign-off and every
+address order (run rebuild_determinism). That is fixed: at a fixed thread count (10, the
+Makefile's default) a clean checkout now gives the same databases byte for byte from synthesis to
+the final one, except the global route's, which differs by a few bytes of size and gives the same
+detailed route (run clean_rebuild). Release 1.0's own database can no longer be rebuilt. The database that `make finish eco` builds now passes sign-off and every
 one of the project's own checks (run rebuild_signoff), and the table below comes from that run.
 
-**Release 1.1**, block-aligned CONTROL as a functional ECO on that database, is built by make and
-**not signed off** (run control_signoff). `signoff run signoff/rxeq_slice_control.toml` passes
-every check but one, and gives SIGNOFF OPEN (29 checks passed, routing open): its routing check finds two corner-spacing markers
-between a rerouted and a held wire, which signoff/pending holds open, so the `--release` run is
-refused and was not run. The project's own checks pass on the ECO database, and the hand-off
-views are built from it and read back.
+**Release 1.1**, block-aligned CONTROL as a functional ECO on that database, is built by make from
+the scripts of commit 892da38 and signed off (run control_release, whose records follow that
+commit): `signoff run signoff/rxeq_slice_control.toml --record` gave
+SIGNOFF PASS, and the `--release` run after it SIGNOFF PASS (31 checks, the record's figures
+repeated). A clean checkout rebuilt release 1.0's
+database and the ECO's database byte for byte, and its `make signoff` gave SIGNOFF PASS for both
+configurations with the same figures and passed the project's own checks (run clean_rebuild;
+release 1.0 was built there by `make finish eco` at the commit before, and `make signoff` ran after
+the pull of the route rule, so the clean build was two make invocations, not one).
 
 - The RTL change is a patch (eco/control.patch) that `make control-src` applies to a copy in
   build/eco/src. The specification's LMS equations, the interface and the reference model take
@@ -47,47 +50,45 @@ views are built from it and read back.
   leaves without load.
 - The route (eco/control_route.tcl) holds every other net as special wires that the router
   cannot change and routes only the nets that the change needs: the 107 whose pins changed, 76
-  1.0 nets whose wires lie on the new cells' own metal, and those that its rounds name
-  (270 nets in all, ten rounds, no router violation). Two corner-spacing markers between a
-  rerouted and a held net remain (Known limits). The repair (eco/control_repair.tcl) swaps 17
-  flops to their RVT twins, which keep the footprint, for at least 3 ps of hold in every mode. No
-  buffer was added and no 1.0 cell moved.
+  1.0 nets whose wires lie on the new cells' own metal, and those that its rounds name, where the
+  router's checker in a session of its own (eco/control_route_check.tcl) finds a marker between a
+  rerouted and a held net; after a round that leaves no fewer markers, the held nets within
+  0.25 um of them go too. 296 nets in 13 rounds, and the last check finds no such marker. The
+  repair (eco/control_repair.tcl) swaps 17 flops to their RVT twins, which keep the footprint,
+  for at least 3 ps of hold in every mode. No buffer was added and no 1.0 cell moved.
 - Sign-off of the ECO database: equiv against the synthesis of the patched RTL, frozen against
   the 1.0 database (cells_added 53, cells_removed 5, cells_resized 17, the Vt swaps, cells_moved 0,
-  nets_rerouted 270), and every other check in func, shift and capture but routing pass. Setup
+  nets_rerouted 283: 13 of the 296 routed nets came back with their 1.0 wires), routing and every
+  other check in func, shift and capture pass. Setup
   +20.4 ps at SS in func and capture (1.0 rebuilt: +21.2), hold +3.5 ps at FF in shift (1.0
   rebuilt: +0.6).
 - The hand-off views in build/views/ come from the ECO database (`make views`), and each reads
   back.
 
 The figures of the table below are release 1.0's (run rebuild_signoff) unless a row names
-control_signoff.
+control_bench or control_release.
 
 Known limits:
 
-- Two corner-spacing markers (0.020 um on M2 and M3) between a rerouted and a held net remain on
-  the ECO database: the router keeps minimum spacing but not corner spacing from the held wires,
-  and the route's ten rounds brought 53 such markers down to these two. signoff/pending holds
-  sign-off's routing check open on them, so `signoff run --release` is refused. The next step is a
-  round that reroutes every held net near a remaining marker, not only its two nets.
-- The ECO's route routes 270 nets, not only the 107 whose pins changed, which the plan's rule
+- The ECO's route routes 296 nets, not only the 107 whose pins changed, which the plan's rule
   (review finding E2) asked for: 76 1.0 nets lie on the new scan flops' own metal, and the others
-  are those that the router's checker pairs with a rerouted net once the held wires are back (run
-  control_signoff). The route ran once at 10 threads, and its run stopped at the round limit
-  before the rule that takes the last round's database was added; that database was taken by
-  hand, as the rule now does. A clean-checkout `make signoff` with these stages, and a second
-  build to show they repeat byte for byte, have not been run.
+  are those that the router's checker pairs with a rerouted net once the held wires are back, or
+  that lie within 0.25 um of such a marker after a round that left no fewer (run
+  control_release). The router keeps minimum spacing from held wires but not M2's and M3's corner
+  spacing, so the stage rests on that check and on its rounds; it is not a general fix, and
+  another change could need more rounds than the twenty that make allows.
 - The repair's own timing reads the clock gates' SE pins as 0, since OpenSTA passes no clock edge
   through a gate whose SE is held at 1 (shift). Sign-off times those registers itself. The
   thinnest hold margin of release 1.1 is +3.5 ps in shift at FF, from the input port cfg_wdata[10]
   to u_axi_slave/request_data[10], which no Vt swap reaches (it rests on the input's minimum
   delay in the port budget).
-- CI takes about 30 minutes (a rehearsal on a loaded machine took 31), above the 20 minutes it
-  aims at, because the benches of the two configurations run one after the other. Side by side,
-  their mutant checks stopped once in the sign-off command.
-- Stages after the clock tree were built once only after the fix, so detailed routing and the
-  final stages are not shown to repeat. The two global routes agree in content but differ by 20
-  bytes in the database.
+- CI takes 24 to 30 minutes (the last landed run took 24, a rehearsal on a loaded machine 31),
+  above the 20 minutes it aims at, because the benches of the two configurations run one after
+  the other. Side by side, their mutant checks stopped once in the sign-off command.
+- The global route's database differs between builds by a few bytes of its size (8 in run
+  clean_rebuild, 20 in run rebuild_determinism), without any effect on the detailed route or later
+  stages. The views' scan chain description names the build folder in its header, and the written
+  SDCs list the SRAM view's two derate lines in another order from build to build.
 - The SRAMs' power (53.9 of 99.7 mW) and so the IR drop are estimates, resting on the kit's
   typical-only SRAM views and the specification's per-macro figures.
 - The routed cfg registers arrive 28.6 ps after dsp_clk's mean at SS (15 ps before), since the cfg
@@ -119,7 +120,7 @@ the specification now holds as a goal (at most 23,515 um2). The L die within it 
 ## Targets and results
 
 Release 1.0's database as `make` builds it now (run rebuild_signoff), and release 1.1's in the
-last rows (runs control_bench and control_signoff).
+last rows (runs control_bench and control_release).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -144,12 +145,12 @@ last rows (runs control_bench and control_signoff).
 | release 1.1 bench, 12 runs | all pass | all pass | control_bench |
 | release 1.1 coverage | at least release 1.0's | 99.78% of lines, 99.31% of branches | control_bench |
 | release 1.1 mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | control_bench |
-| release 1.1 setup slack, func and capture, SS | not negative | +20.4 ps | control_signoff |
-| release 1.1 hold slack, all modes and corners | not negative, aim 3 ps | +3.5 ps (shift, FF, input cfg_wdata[10]) | control_signoff |
-| release 1.1 ECO goals | cells_moved 0, cells_added 53, cells_removed 5, nets_rerouted 270 | 0, 53, 5, 270 (17 cells resized by the Vt swaps) | control_signoff |
-| release 1.1 routing, LVS, DRC | no violation | routing: 2 corner-spacing markers (pending); LVS pass; DRC pass | control_signoff |
-| release 1.1 power, IR drop | IR at most 3% | 99.8 mW (macros an estimate), IR drop 1.67% (11.7 mV, VSS) | control_signoff |
-| release 1.1 sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (29 checks passed, routing open) | control_signoff |
+| release 1.1 setup slack, func and capture, SS | not negative | +20.4 ps | control_release |
+| release 1.1 hold slack, all modes and corners | not negative, aim 3 ps | +3.5 ps (shift, FF, input cfg_wdata[10]) | control_release |
+| release 1.1 ECO goals | cells_moved 0, cells_added 53, cells_removed 5, nets_rerouted 296 | 0, 53, 5, 283 (17 cells resized by the Vt swaps) | control_release |
+| release 1.1 routing, LVS, DRC | no violation | pass, pass, pass | control_release |
+| release 1.1 power, IR drop | IR at most 3% | 99.8 mW (macros an estimate), IR drop 1.67% (11.7 mV, VSS) | control_release |
+| release 1.1 sign-off verdict | SIGNOFF PASS, and the `--release` run | SIGNOFF PASS (30 checks), `--release` SIGNOFF PASS (31) | control_release |
 
 ## Building and testing
 
@@ -201,11 +202,10 @@ and each was seen to fail once on a bad input.
 | scripts/occ_sim.sh | the OCC zero-delay simulation on the routed netlist's OCCs (exact pulse counts, none while scan_en is high, no partial pulse, entering and leaving test mode) |
 | scripts/xcheck_sim.sh | a four-state Icarus run with no unknown control output after each reset, on the RTL and on the routed netlist |
 
-All of them pass on the routed design of rebuild_signoff and on the ECO database (run
-control_signoff). The scan and OCC simulations are
+All of them pass on the routed design of rebuild_signoff and on the ECO database (runs
+control_release and clean_rebuild). The scan and OCC simulations are
 zero-delay, so the lock-up latches' timing and shift hold rest on sign-off's shift mode. The
 four-state run judges control outputs only, and the netlist's decisions and AXI responses are
 unknown in 168 samples while idle.
 
-signoff/pending holds one row: the ECO configuration's routing check, open on the route's two
-corner-spacing markers.
+signoff/pending is empty: no check is held open.
