@@ -98,10 +98,10 @@ and FF, the LEF and the netlist are byte-identical; the scan chain description d
 header line (the build folder's path), and the func SDC lists the SRAM view's two derate lines in
 another order.
 
-Sign-off in the clean checkout (result lines as printed; its ``lock`` check is not applicable
-there, since the locked limits sit beside the project's own checkout only). Release 1.0::
+Sign-off in the clean checkout (result lines as printed, but for the ``lock`` line: that check
+was not applicable there, since the locked limits sit beside the project's own checkout only, and
+its line is left out). Release 1.0::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
@@ -139,7 +139,6 @@ there, since the locked limits sit beside the project's own checkout only). Rele
 
 Release 1.1::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 32 s
