@@ -3,63 +3,56 @@
 SIGNOFF ?= signoff
 PYTHON ?= python3
 CONFIG := signoff/rxeq_slice.toml
+FAST_CONFIG := signoff/rxeq_slice_fast.toml
 JOBS ?= 8
 
-# Runs repeat exactly only at a fixed thread count. Release 1.0 and 1.1 were
-# built with 10.
+# Runs repeat exactly only at a fixed thread count, 10 for every release.
 FLOW_CORES ?= 10
 
-.PHONY: all cases check benches test test-control early signoff own-checks unit checks clean
+# The flow builds the layout at the fast grade, and the own checks judge it there
+export GRADE ?= fast
 
-all: cases finish eco control views
+.PHONY: all cases check test test-fast early signoff own-checks unit checks clean
+
+all: cases finish eco views
 
 cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
 
-# What CI runs on every landing: the benches of both configurations, one
-# after the other, beside the placement. Side by side, the two mutant checks
-# stopped once in the sign-off command (mutated.json not found).
-check: benches place early check-floorplan
-
-benches: control-src
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test -j $(JOBS)
-	$(SIGNOFF) run $(CONTROL_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test_control -j $(JOBS)
-
-check-floorplan: place
+# What CI runs on every landing: the function checks once on the mission's
+# configuration, the bench again at the fast grade, beside the placement.
+check: test test-fast place early check-floorplan
 
 test:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test -j $(JOBS)
 
-test-control: control-src
-	$(SIGNOFF) run $(CONTROL_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test_control -j $(JOBS)
+test-fast:
+	$(SIGNOFF) run $(FAST_CONFIG) --only bench --out build/signoff/test_fast -j $(JOBS)
+
+check-floorplan: place
 
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(JOBS)
+	$(SIGNOFF) run $(FAST_CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(JOBS)
 
-# Sign-off from a clean checkout: the 1.0 flow to GDS with its ECO round, the
-# release 1.1 ECO on that database, the hand-off views of the ECO database,
-# the sign-off command on both configurations and the project's own checks on
-# the ECO database. The figures go to runs/signoff.csv. Every step runs, and
-# the target fails if any of them failed. No recipe line calls make, so a dry
-# run runs nothing.
-signoff: finish eco control views
+# Sign-off from a clean checkout: the flow to GDS with its ECO stage, the
+# hand-off views, the sign-off command on both grades' configurations and the
+# project's own checks. The figures go to runs/signoff.csv. Every step runs,
+# and the target fails if any of them failed.
+signoff: finish eco views
 	@status=0; \
+	$(SIGNOFF) run $(FAST_CONFIG) -j $(JOBS) --record || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record || status=1; \
-	$(SIGNOFF) run $(CONTROL_CONFIG) -j $(JOBS) --record || status=1; \
 	$(OWN_CHECKS) $(FINAL_RESULTS) || status=1; \
 	exit $$status
 
-# Release 1.0's routed database after its ECO round, and release 1.1's
-BASE_RESULTS = $(ECO_RESULTS)
-FINAL_RESULTS = $(CONTROL_RESULTS)
+FINAL_RESULTS = $(ECO_RESULTS)
 FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
 
-OWN_CHECKS = FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) FLOW_CORES=$(FLOW_CORES) \
-	XCHECK_DESIGN=eco/design.json bash scripts/own_checks.sh
+OWN_CHECKS = FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) FLOW_CORES=$(FLOW_CORES) bash scripts/own_checks.sh
 
-own-checks: control-src
+own-checks:
 	$(OWN_CHECKS) $(FINAL_RESULTS)
 
 unit:
@@ -82,7 +75,6 @@ include flow/flow.mk
 ORFS += -j1
 
 include flow/eco.mk
-include eco/control.mk
 
 VIEWS_ODB = $(FINAL_ODB)
 VIEWS_GDS = $(FINAL_RESULTS)/6_final.gds

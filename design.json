@@ -105,7 +105,7 @@
       "+test=bank_swap +seed=8",
       "+test=axi +seed=9",
       "+test=snapshot +seed=10",
-      "+test=stalls +seed=11"
+      "+test=control +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

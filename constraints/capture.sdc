@@ -16,8 +16,8 @@ source constraints/crossings.sdc
 
 # The tester pulses either scan_clk or the OCC clocks in one capture cycle,
 # never both. Paths between them (AXI slave to register file, lock-up latches)
-# are bounded to one dsp_clk period without clock latency and have no hold check.
-set_max_delay -ignore_clock_latency 940 -from [get_clocks scan_clk] -to [get_clocks {dsp_clk in_clk}]
-set_max_delay -ignore_clock_latency 940 -from [get_clocks {dsp_clk in_clk}] -to [get_clocks scan_clk]
+# are bounded to 900 ps, as the crossings, without clock latency and have no hold check.
+set_max_delay -ignore_clock_latency 900 -from [get_clocks scan_clk] -to [get_clocks {dsp_clk in_clk}]
+set_max_delay -ignore_clock_latency 900 -from [get_clocks {dsp_clk in_clk}] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {dsp_clk in_clk}]
 set_false_path -hold -from [get_clocks {dsp_clk in_clk}] -to [get_clocks scan_clk]

@@ -1,9 +1,26 @@
 # Clocks, derates and port electricals of rxeq_slice (ps, fF)
 
+# Grade: mission (1062.5 MHz) or fast (1106.771 MHz), from the Tcl or
+# environment variable GRADE. Nothing is assumed when it is missing.
+if {[info exists ::GRADE]} {
+  set grade $::GRADE
+} elseif {[info exists ::env(GRADE)]} {
+  set grade $::env(GRADE)
+} else {
+  error "clocks.sdc: GRADE is not set (mission or fast)"
+}
+set grade_clocks {
+  mission {dsp_period 941.176 dsp_setup 28.3 cfg_setup 56.5}
+  fast {dsp_period 903.529 dsp_setup 27.2 cfg_setup 54.3}
+}
+if {![dict exists $grade_clocks $grade]} {
+  error "clocks.sdc: unknown GRADE $grade"
+}
+dict with grade_clocks $grade {}
+
 # cfg_clk is the PLL's divide-by-two of dsp_clk with aligned rising edges. Both
 # periods come from one figure so that the timer sees exactly 2:1; periods that
 # miss it by 0.01 ps leave a 0.01 ps window on every cfg_clk to dsp_clk path.
-set dsp_period 941.176
 set cfg_period [expr {2 * $dsp_period}]
 
 create_clock -name dsp_clk -period $dsp_period [get_ports dsp_clk]
@@ -12,9 +29,9 @@ create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
 # Uncertainty
-set_clock_uncertainty -setup 28.3 [get_clocks dsp_clk]
+set_clock_uncertainty -setup $dsp_setup [get_clocks dsp_clk]
 set_clock_uncertainty -setup 48 [get_clocks in_clk]
-set_clock_uncertainty -setup 56.5 [get_clocks cfg_clk]
+set_clock_uncertainty -setup $cfg_setup [get_clocks cfg_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -2,6 +2,10 @@
 # Both the functional and the scan clocks then reach every register, so repair
 # sees functional and shift paths together. The sign-off modes hold them instead.
 set ::timing_mode flow
+# The flow builds one layout for both grades at the faster one
+if {![info exists ::env(GRADE)]} {
+  set ::GRADE fast
+}
 source constraints/clocks.sdc
 source /opt/signoff/sdc.tcl
 source constraints/input_stream.sdc
@@ -31,13 +35,13 @@ if {[llength $lockup_outputs]} {
 # scan_mode and scan_en change only with scan_clk held low for a period, and
 # are static while the fast clocks capture.
 set test_controls [get_ports {scan_mode scan_en}]
-set_max_delay -ignore_clock_latency 940 -from [get_ports scan_mode]
+set_max_delay -ignore_clock_latency 900 -from [get_ports scan_mode]
 set_false_path -hold -from $test_controls
 
 # scan_en reaches about 7,800 scan enables. After it falls, the OCCs give their
 # first capture pulse two dsp_clk periods later (their synchronizer), so it has
 # two periods to settle; bounding it by one made repair chase a tree of buffers.
-set_max_delay -ignore_clock_latency 1880 -from [get_ports scan_en]
+set_max_delay -ignore_clock_latency [expr {2 * $dsp_period}] -from [get_ports scan_en]
 
 # Through the reset bypass scan_mode reaches the ready outputs, which no
 # tester observes while it moves, so that path is not timed.

@@ -36,7 +36,7 @@ export SYNTH_UNITS    ?= rxeq_in_buffer rxeq_fft rxeq_cd_filter rxeq_ifft rxeq_f
                         rxeq_snapshot rxeq_axi_slave rxeq_regs rxeq_occ
 export SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_SL ENA:CLK:GCLK
 export SYNTH_CLOCK_GATE_MIN_FLOPS = 4
-export ABC_CLOCK_PERIOD_IN_PS = 941
+export ABC_CLOCK_PERIOD_IN_PS = 903
 
 # Floorplan
 # The outline follows from DIE_HEIGHT alone (outline.py). The frozen netlist

@@ -9,7 +9,8 @@ VIEWS_OPENROAD = FLOW_HOME=$(FLOW_HOME) $(OPENROAD_EXE) -exit -no_splash -thread
 
 VIEWS_LAYOUT = $(addprefix $(VIEWS_DIR)/rxeq_slice,.spef .v .lef)
 VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rxeq_slice_$(corner).lib)
-VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/rxeq_slice_$(mode).sdc)
+VIEWS_GRADES ?= fast mission
+VIEWS_SDC = $(foreach grade,$(VIEWS_GRADES),$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/rxeq_slice_$(grade)_$(mode).sdc))
 VIEWS_CONSTRAINTS = $(wildcard constraints/*.sdc)
 VIEWS_SCAN_CHAINS ?= $(dir $(VIEWS_ODB))scan_chains.txt
 
@@ -38,13 +39,16 @@ $(VIEWS_DIR)/rxeq_slice_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/rxeq_slice.spef $(VIEWS
 	  $(VIEWS_OPENROAD) flow/views_timing.tcl > $(VIEWS_DIR)/model_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/model_$*.log; rm -f $@; exit 1; }
 
-# Sign-off constraints as read at SS, where the port budgets bind
-$(VIEWS_DIR)/rxeq_slice_%.sdc: $(VIEWS_ODB) $(VIEWS_DIR)/rxeq_slice.spef $(VIEWS_CONSTRAINTS) \
+# Sign-off constraints of each grade as read at SS, where the port budgets bind
+define views_sdc
+$$(VIEWS_DIR)/rxeq_slice_$(1)_%.sdc: $$(VIEWS_ODB) $$(VIEWS_DIR)/rxeq_slice.spef $$(VIEWS_CONSTRAINTS) \
     flow/views_timing.tcl flow/views_liberty.tcl
-	VIEWS_ODB=$< VIEWS_SPEF=$(VIEWS_DIR)/rxeq_slice.spef VIEWS_CORNER=SS \
-	  VIEWS_SDC=constraints/$*.sdc VIEWS_SDC_OUT=$@ \
-	  $(VIEWS_OPENROAD) flow/views_timing.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/sdc_$*.log; rm -f $@; exit 1; }
+	GRADE=$(1) VIEWS_ODB=$$< VIEWS_SPEF=$$(VIEWS_DIR)/rxeq_slice.spef VIEWS_CORNER=SS \
+	  VIEWS_SDC=constraints/$$*.sdc VIEWS_SDC_OUT=$$@ \
+	  $$(VIEWS_OPENROAD) flow/views_timing.tcl > $$(VIEWS_DIR)/sdc_$(1)_$$*.log 2>&1 \
+	  || { tail -20 $$(VIEWS_DIR)/sdc_$(1)_$$*.log; rm -f $$@; exit 1; }
+endef
+$(foreach grade,$(VIEWS_GRADES),$(eval $(call views_sdc,$(grade))))
 
 # Scan chain description for the test team, kept only once it reads back
 # against the database, the stitch record and the constraints

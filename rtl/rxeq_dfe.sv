@@ -174,6 +174,21 @@ module rxeq_dfe (
     end
   end
 
+  logic adapt_even;
+  logic adapt_odd;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      adapt_even <= 1'b0;
+      adapt_odd <= 1'b0;
+    end else if (stage_valid[4] && stage_first[4]) begin
+      if (entry_parity)
+        adapt_odd <= dfe_adapt;
+      else
+        adapt_even <= dfe_adapt;
+    end
+  end
+
   // LMS history: warm-up symbols store zero errors and levels, so their updates are zero
   logic [13:0]      history_entry;
   logic [1:0]       history_read_valid;
@@ -221,6 +236,16 @@ module rxeq_dfe (
   logic            update1_valid;
 
   assign update_step = history_read_data[1][13] ? step_odd : step_even;
+
+  // Source block's adaptation, kept in step with the updates
+  logic [3:0] update_adapt;
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      update_adapt <= 4'd0;
+    else
+      update_adapt <= {update_adapt[2:0], history_read_data[1][13] ? adapt_odd : adapt_even};
+  end
 
   always_ff @(posedge clock) begin
     update_entry <= history_read_data[1][12:0];
@@ -272,7 +297,7 @@ module rxeq_dfe (
       accumulator2 <= 18'sd0;
     else if (tap_write && tap_index)
       accumulator2 <= {tap_write_data, 8'h00};
-    else if (equalized_valid && dfe_adapt && update2_valid) begin
+    else if (equalized_valid && dfe_adapt && update_adapt[2] && update2_valid) begin
       if (difference2[18] != difference2[17])
         accumulator2 <= difference2[18] ? 18'sh20000 : 18'sh1FFFF;
       else
@@ -285,7 +310,7 @@ module rxeq_dfe (
       accumulator1 <= 18'sd0;
     else if (tap_write && !tap_index)
       accumulator1 <= {tap_write_data, 8'h00};
-    else if (stage_valid[1] && dfe_adapt && update1_valid) begin
+    else if (stage_valid[1] && dfe_adapt && update_adapt[3] && update1_valid) begin
       if (difference1[18] != difference1[17])
         accumulator1 <= difference1[18] ? 18'sh20000 : 18'sh1FFFF;
       else

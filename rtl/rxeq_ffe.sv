@@ -15,6 +15,8 @@ module rxeq_ffe (
 
   input  logic        ffe_adapt,
   input  logic [3:0]  ffe_step,
+  input  logic        dfe_adapt,
+  input  logic [3:0]  dfe_step,
   input  logic        tap_write,
   input  logic [2:0]  tap_index,
   input  logic [11:0] tap_write_data,
@@ -28,7 +30,9 @@ module rxeq_ffe (
   output logic        equalized_first,
   output logic        equalized_warmup,
   output logic        equalized_last,
-  output logic [9:0]  equalized
+  output logic [9:0]  equalized,
+  output logic        equalized_dfe_adapt,
+  output logic [3:0]  block_dfe_step
 );
 
   // Block position
@@ -116,6 +120,45 @@ module rxeq_ffe (
   // The step is given a cycle ahead of the error and samples
   assign update_step = crossing ? step_previous : step_current;
 
+  // Adaptation bound per block like the steps. An update is applied only if both its source
+  // block and the block at the taps adapt, so that updates waiting across a gap are dropped once
+  // adaptation is switched off.
+  logic       adapt_current;
+  logic       adapt_previous;
+  logic [2:0] update_adapt;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      adapt_current <= 1'b0;
+      adapt_previous <= 1'b0;
+    end else if (sample_valid && sample_first) begin
+      adapt_current <= ffe_adapt;
+      adapt_previous <= adapt_current;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      update_adapt <= 3'd0;
+    else
+      update_adapt <= {update_adapt[1:0], crossing ? adapt_previous : adapt_current};
+  end
+
+  // Feedback settings of the block, taken with the FFE's and passed on with the block
+  logic block_dfe_adapt;
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      block_dfe_adapt <= 1'b0;
+    else if (sample_valid && sample_first)
+      block_dfe_adapt <= dfe_adapt;
+  end
+
+  always_ff @(posedge clock) begin
+    if (sample_valid && sample_first)
+      block_dfe_step <= dfe_step;
+  end
+
   // Updates of the symbol 15 earlier, ready as the symbol reaches the taps
   logic             sum_update_valid;
   logic             update_valid;
@@ -146,7 +189,7 @@ module rxeq_ffe (
 
   logic apply_update;
 
-  assign apply_update = tap_valid & ffe_adapt & update_valid;
+  assign apply_update = tap_valid & update_valid & update_adapt[2] & adapt_current;
 
   // Taps
   for (genvar tap = 0; tap < 7; tap++) begin : gen_tap
@@ -226,6 +269,13 @@ module rxeq_ffe (
     equalized_warmup <= sum_warmup[2];
     equalized_last <= sum_last[2];
     equalized <= sum_total[16:7];
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      equalized_dfe_adapt <= 1'b0;
+    else if (sum_first_flag[2])
+      equalized_dfe_adapt <= block_dfe_adapt;
   end
 
 endmodule

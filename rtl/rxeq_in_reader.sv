@@ -100,6 +100,16 @@ module rxeq_in_reader (
   assign reader_state = {ack, restart};
   assign normal       = ~ack & ~restart;
 
+  // One synchronizer carries both bits, so the in side could see a false state mid-change.
+  // The previous state is a named register, which only the assertion reads.
+  logic [1:0] reader_state_previous;
+
+  always_ff @(posedge clock)
+    reader_state_previous <= reader_state;
+
+  reader_state_one_bit: assert property (@(posedge clock) (reader_state ^ reader_state_previous) != 2'b11)
+    else $error("reader state changed in both bits at once, from %b to %b", reader_state_previous, reader_state);
+
   // Read sequence
   logic       issued_valid;
   logic [4:0] issued_step;

@@ -229,6 +229,8 @@ module rxeq_slice #(
   logic        equalized_warmup;
   logic        equalized_last;
   logic [9:0]  equalized;
+  logic        equalized_dfe_adapt;
+  logic [3:0]  block_dfe_step;
 
   rxeq_ffe u_ffe (
     .clock           (dsp_clock),
@@ -239,6 +241,8 @@ module rxeq_slice #(
     .sample1         (sample1),
     .ffe_adapt       (ffe_adapt),
     .ffe_step        (ffe_step),
+    .dfe_adapt       (dfe_adapt),
+    .dfe_step        (dfe_step),
     .tap_write       (ffe_tap_write),
     .tap_index       (ffe_tap_index),
     .tap_write_data  (ffe_tap_write_data),
@@ -250,7 +254,9 @@ module rxeq_slice #(
     .equalized_first (equalized_first),
     .equalized_warmup (equalized_warmup),
     .equalized_last  (equalized_last),
-    .equalized       (equalized)
+    .equalized       (equalized),
+    .equalized_dfe_adapt (equalized_dfe_adapt),
+    .block_dfe_step  (block_dfe_step)
   );
 
   rxeq_dfe u_dfe (
@@ -264,8 +270,8 @@ module rxeq_slice #(
     .history_request (history_request),
     .history_valid   (history_valid),
     .history_error   (history_error),
-    .dfe_adapt       (dfe_adapt),
-    .dfe_step        (dfe_step),
+    .dfe_adapt       (equalized_dfe_adapt),
+    .dfe_step        (block_dfe_step),
     .tap_write       (dfe_tap_write),
     .tap_index       (dfe_tap_index),
     .tap_write_data  (dfe_tap_write_data),

@@ -1,4 +1,5 @@
-include = "signoff/rxeq_slice.limits.toml"
+# Mission grade, 1062.5 MHz
+include = ["signoff/rxeq_slice.limits.toml", "signoff/rxeq_slice_design.toml"]
 design = "design.json"
 
 # cfg_clk is the PLL's divide-by-two of dsp_clk, rising edges aligned
@@ -12,85 +13,17 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["tb/models/fakeregfile_32x46.v"]
-
-[[macro]]
-name = "fakeram_32x46"
-model = ["tb/models/fakeram_32x46.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.v"]
-
-# Scan chains are stitched after global placement (flow/scan_stitch.tcl)
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by placement, after synthesis, so scan_in and scan_out are joined to the flops only in the layout"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lock-up latches hold a chain's data for half a cycle where it passes from one clock domain to the next"
-
-[[allow]]
-what = "constant_output"
-names = ["cfg_bresp[0]", "cfg_rresp[0]"]
-reason = "the slave answers only OKAY (00) or SLVERR (10), so the low response bits are always 0"
-
-[[allow]]
-what = "unread_input"
-names = ["cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
-reason = "no writable field lies above bit 26 (the coefficient word's imaginary part), and write data outside a register's fields is ignored"
-
-# Crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_in_buffer.u_reader.ack", "u_in_buffer.u_reader.free_count_gray", "u_in_buffer.u_reader.restart",
-        "u_in_buffer.u_writer.block_count_gray", "u_in_buffer.u_writer.clear_request", "u_in_buffer.u_writer.error_count_gray"]
-reason = "the input buffer's Gray slot counts and its clear handshake pass between in_clk and dsp_clk through two-flop synchronizers"
-
-[[crossing]]
-scheme = "reset"
-from = ["in_rst_n", "dsp_rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "each reset pin is asynchronous and reaches its domain through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_pulses_dsp", "scan_pulses_in"]
-reason = "the tester sets each OCC's pulse count before scan_en falls and holds it through the capture"
-
-# Capture mode
-[[crossing]]
-scheme = "other"
-from = ["in_rst_n", "dsp_rst_n", "cfg_rst_n"]
-modes = ["capture"]
-reason = "in scan_mode the reset synchronizers are bypassed so that the tester drives each domain reset from its pin, and it holds the pins still through a capture"
-
-[[crossing]]
-scheme = "other"
-from = ["u_axi_slave.read_address", "u_axi_slave.write_address", "u_axi_slave.request_data", "u_axi_slave.request_strobe",
-        "u_axi_slave.request_toggle", "u_axi_slave.request_write", "u_regs.response_data", "u_regs.response_error", "u_regs.response_toggle"]
-modes = ["capture"]
-reason = "in capture the cfg domain runs on scan_clk, and the tester pulses either the OCC clocks or scan_clk in a capture cycle, never both"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { GRADE = "mission" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "mission" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
-
-[power]
-workload = "test=workload"
-from_ns = "steady_start_ns"
-to_ns = "steady_end_ns"
+vars = { GRADE = "mission" }

@@ -87,13 +87,23 @@ package rxeq_model_pkg;
 
     int ffe_accumulator[7];
     int dfe_accumulator[2];
+
+    // CONTROL register, and the block's own copy taken as it starts
     bit ffe_adapt;
     bit dfe_adapt;
     int ffe_step;
     int dfe_step;
+    bit block_ffe_adapt;
+    bit block_dfe_adapt;
+    int block_ffe_step;
+    int block_dfe_step;
+
+    // Pending updates with the adapt bits of the block that built them
     longint symbol_index;
     int ffe_update[LMS_DELAY][7];
     int dfe_update[LMS_DELAY][2];
+    bit ffe_update_adapt[LMS_DELAY];
+    bit dfe_update_adapt[LMS_DELAY];
     logic [8:0] decision[SENT];
 
     function new();
@@ -119,12 +129,18 @@ package rxeq_model_pkg;
       dfe_adapt = 0;
       ffe_step = 11;
       dfe_step = 11;
+      block_ffe_adapt = 0;
+      block_dfe_adapt = 0;
+      block_ffe_step = 11;
+      block_dfe_step = 11;
       symbol_index = 0;
       for (int d = 0; d < LMS_DELAY; d++) begin
         for (int i = 0; i < 7; i++)
           ffe_update[d][i] = 0;
         dfe_update[d][0] = 0;
         dfe_update[d][1] = 0;
+        ffe_update_adapt[d] = 0;
+        dfe_update_adapt[d] = 0;
       end
     endfunction
 
@@ -135,9 +151,15 @@ package rxeq_model_pkg;
       dfe_adapt = other.dfe_adapt;
       ffe_step = other.ffe_step;
       dfe_step = other.dfe_step;
+      block_ffe_adapt = other.block_ffe_adapt;
+      block_dfe_adapt = other.block_dfe_adapt;
+      block_ffe_step = other.block_ffe_step;
+      block_dfe_step = other.block_dfe_step;
       symbol_index = other.symbol_index;
       ffe_update = other.ffe_update;
       dfe_update = other.dfe_update;
+      ffe_update_adapt = other.ffe_update_adapt;
+      dfe_update_adapt = other.dfe_update_adapt;
     endfunction
 
     // Register view
@@ -327,6 +349,13 @@ package rxeq_model_pkg;
       int level_2;
       level_1 = 0;
       level_2 = 0;
+
+      // CONTROL as the first kept pair enters the FFE
+      block_ffe_adapt = ffe_adapt;
+      block_dfe_adapt = dfe_adapt;
+      block_ffe_step = ffe_step;
+      block_dfe_step = dfe_step;
+
       for (int k = 0; k < SYMBOLS; k++) begin
         longint sum;
         longint z;
@@ -355,20 +384,22 @@ package rxeq_model_pkg;
         // LMS terms of this symbol, applied LMS_DELAY symbols later
         slot = int'(symbol_index % LMS_DELAY);
         for (int i = 0; i < 7; i++)
-          ffe_update[slot][i] = k >= 2 ? int'(rshift(longint'(error) * kept[2 * k + i], ffe_step)) : 0;
-        dfe_update[slot][0] = k >= 2 ? int'(rshift(longint'(error) * level_1, dfe_step)) : 0;
-        dfe_update[slot][1] = k >= 2 ? int'(rshift(longint'(error) * level_2, dfe_step)) : 0;
+          ffe_update[slot][i] = k >= 2 ? int'(rshift(longint'(error) * kept[2 * k + i], block_ffe_step)) : 0;
+        dfe_update[slot][0] = k >= 2 ? int'(rshift(longint'(error) * level_1, block_dfe_step)) : 0;
+        dfe_update[slot][1] = k >= 2 ? int'(rshift(longint'(error) * level_2, block_dfe_step)) : 0;
+        ffe_update_adapt[slot] = block_ffe_adapt;
+        dfe_update_adapt[slot] = block_dfe_adapt;
         if (k >= 2)
           decision[k - 2] = {k == SYMBOLS - 1, 6'(reliability), 2'(symbol)};
 
-        // Taps for the next symbol
+        // Taps for the next symbol, where both the source block and this one adapt
         symbol_index++;
         source = int'(symbol_index % LMS_DELAY);
         if (symbol_index >= LMS_DELAY) begin
-          if (ffe_adapt)
+          if (ffe_update_adapt[source] && block_ffe_adapt)
             for (int i = 0; i < 7; i++)
               ffe_accumulator[i] = int'(saturate(longint'(ffe_accumulator[i]) + ffe_update[source][i], 20));
-          if (dfe_adapt)
+          if (dfe_update_adapt[source] && block_dfe_adapt)
             for (int i = 0; i < 2; i++)
               dfe_accumulator[i] = int'(saturate(longint'(dfe_accumulator[i]) - dfe_update[source][i], 18));
         end

@@ -1,19 +1,4 @@
-# Release 1.1: block-aligned CONTROL, a functional ECO on the 1.0 routed database
-include = "signoff/rxeq_slice.limits.toml"
-name = "rxeq_slice-$variant"
-design = "eco/design.json"
-
-# cfg_clk is the PLL's divide-by-two of dsp_clk, rising edges aligned
-related_clocks = [["dsp_clk", "cfg_clk"]]
-
-[vars]
-variant = "control"
-results = "build/flow/results/asap7/rxeq_slice/control"
-
-[files]
-synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+# rxeq_slice's implementation, shared by both grades' configurations
 
 [[macro]]
 name = "fakeregfile_32x46"
@@ -52,9 +37,10 @@ reason = "no writable field lies above bit 26 (the coefficient word's imaginary 
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_in_buffer.u_reader.ack", "u_in_buffer.u_reader.free_count_gray", "u_in_buffer.u_reader.restart",
-        "u_in_buffer.u_writer.block_count_gray", "u_in_buffer.u_writer.clear_request", "u_in_buffer.u_writer.error_count_gray"]
-reason = "the input buffer's Gray slot counts and its clear handshake pass between in_clk and dsp_clk through two-flop synchronizers"
+from = ["u_in_buffer.u_reader.ack", "u_in_buffer.u_reader.cycle_count_gray", "u_in_buffer.u_reader.free_count_gray",
+        "u_in_buffer.u_reader.restart", "u_in_buffer.u_writer.block_count_gray", "u_in_buffer.u_writer.clear_request",
+        "u_in_buffer.u_writer.error_count_gray"]
+reason = "the input buffer's Gray slot counts, the reader's Gray cycle count and the clear handshake pass between in_clk and dsp_clk through two-flop synchronizers"
 
 [[crossing]]
 scheme = "reset"
@@ -81,56 +67,14 @@ from = ["u_axi_slave.read_address", "u_axi_slave.write_address", "u_axi_slave.re
 modes = ["capture"]
 reason = "in capture the cfg domain runs on scan_clk, and the tester pulses either the OCC clocks or scan_clk in a capture cycle, never both"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
 [power]
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
-# The ECO starts from release 1.0's routed database, as make rebuilds it
-[frozen]
-start = "build/flow/results/asap7/rxeq_slice/eco/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 is a functional ECO on release 1.0's routed database: new cells go to free sites and no 1.0 cell moves. Five inverters of u_regs fed only loads that the change moves to the per-block copies, so they drive nothing and are removed"
-except = ["u_regs._0872_", "u_regs._0875_", "u_regs._0877_", "u_regs._0878_", "u_regs._0879_"]
-
-# The ECO's own targets (runs control_trial, control_signoff and
-# control_release): 17 flops and 36 gates, the five dead inverters, and 296
-# nets routed again: the 107 whose pins change, 76 1.0 nets whose wires lie on
-# the new cells' own metal (M1, and M2 in the scan flops), one that blocked a
-# new pin, and 112 that the route's later rounds took up, since the router's
-# checker paired them with a rerouted net once the held wires were back, or
-# (after a stalled round) they lay within 0.25 um of such a marker
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 53
-
-[[goal]]
-figure = "cells_removed"
-max = 5
-
-[[goal]]
-figure = "nets_rerouted"
-max = 296
-
-# Each new or changed line of the release 1.1 RTL, broken on the patched copy that make control-src
-# writes. A reset value of a per-block copy has no fault here: every copy is loaded as its block
-# enters, before any update reads it.
+# Each new or changed line of release 1.1's block-aligned CONTROL, broken. A reset value of a
+# per-block copy has no fault here: every copy is loaded as its block enters, before any update
+# reads it.
 
 # Faults in the FFE's per-block CONTROL copies
 [[fault]]
@@ -218,3 +162,10 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/control_slice_ffe_dfe_step_wrong.patch"
 fails = "bench"
+
+# Release 2.0 is a drop-in for release 1.1: the outline, the ports and their
+# pin shapes and order are release 1.1's (flow/reference_def.tcl wrote the file)
+[frozen]
+start = "signoff/rxeq_slice_release_1.1.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip's floorplan, its grid at the M9 straps' pitch and offset, and the LEF abstract's pins are release 1.1's, so release 2.0 keeps them"
