@@ -12,3 +12,6 @@ puts "Detailed placement: $released SRAM pin zones released"
 
 # Buffers that timing repair added since the grid was built join the supplies
 global_connect
+
+# Spare cells for metal-only changes
+source $::env(FLOW_DIR)/spare_cells.tcl

@@ -16,6 +16,11 @@ namespace eval scan {
     u_occ_*       "OCC state machine, makes the test clocks"
     *reset_sync*  "reset synchronizer, bypassed in scan_mode"
   }
+  # Spare cells join after stitching and stay out of scan whatever
+  # SCAN_EXCLUDE holds
+  variable spare_reasons {
+    spare_*       "spare cell for metal-only changes, clock tied low"
+  }
   variable lockup_prefix scan_lockup
 
   variable root_cache [dict create]
@@ -57,6 +62,12 @@ proc scan::master_of {inst} {
 # Exclusions from the chains, by instance name
 proc scan::exclusion_reason {name} {
   variable exclude_reasons
+  variable spare_reasons
+  dict for {pattern reason} $spare_reasons {
+    if {[string match $pattern $name]} {
+      return $reason
+    }
+  }
   set patterns [dict keys $exclude_reasons]
   if {[info exists ::env(SCAN_EXCLUDE)]} {
     set patterns $::env(SCAN_EXCLUDE)

@@ -23,6 +23,19 @@ if {[info exists ::env(VIEWS_LIBERTY)]} {
   set library [file rootname [file tail $::env(VIEWS_LIBERTY)]]
   write_timing_model -library_name $library -cell_name rxeq_slice $::env(VIEWS_LIBERTY)
 }
+# write_sdc lists the SRAMs' derates in no fixed order, so those lines are
+# sorted in place to keep the view the same from build to build.
 if {[info exists ::env(VIEWS_SDC_OUT)]} {
   write_sdc -no_timestamp $::env(VIEWS_SDC_OUT)
+  set file [open $::env(VIEWS_SDC_OUT)]
+  set lines [split [read $file] \n]
+  close $file
+  set positions [lsearch -all -regexp $lines {^set_timing_derate .*get_lib_cells}]
+  set sorted [lsort [lmap position $positions {lindex $lines $position}]]
+  foreach position $positions line $sorted {
+    lset lines $position $line
+  }
+  set file [open $::env(VIEWS_SDC_OUT) w]
+  puts -nonewline $file [join $lines \n]
+  close $file
 }

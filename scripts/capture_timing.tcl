@@ -101,7 +101,8 @@ array set registers {dsp_clk 0 in_clk 0 scan_clk 0}
 foreach pin [all_registers -clock_pins] {
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   dict set pin_clocks [get_full_name $pin] $clocks
-  if {![llength $clocks]} {
+  # Spare flops have their clock tied low
+  if {![llength $clocks] && ![string match spare_* [get_full_name $pin]]} {
     lappend unclocked [get_full_name $pin]
   }
   foreach clock $clocks {

@@ -321,6 +321,7 @@ proc driven_by_port {net port} {
 }
 set scan_flops {}
 set plain_flops 0
+set spare_flops 0
 set wrong_flops {}
 set gates 0
 set gates_off {}
@@ -338,6 +339,8 @@ foreach inst [$block getInsts] {
   } elseif {[string match DFF* $master]} {
     if {[excluded $name]} {
       incr plain_flops
+    } elseif {[string match spare_* $name]} {
+      incr spare_flops
     } else {
       lappend wrong_flops $name
     }
@@ -349,7 +352,7 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {![llength $wrong_flops]}] scan_flops \
-  "[llength $scan_flops] scan flops with SE on scan_en, $plain_flops plain flops in SCAN_EXCLUDE, [llength $wrong_flops] otherwise[expr {[llength $wrong_flops] ? ": [lrange $wrong_flops 0 4]" : ""}]"
+  "[llength $scan_flops] scan flops with SE on scan_en, $plain_flops plain flops in SCAN_EXCLUDE, $spare_flops spare flops, [llength $wrong_flops] otherwise[expr {[llength $wrong_flops] ? ": [lrange $wrong_flops 0 4]" : ""}]"
 result [expr {![llength $gates_off]}] scan_clock_gates "$gates inferred clock gates, [llength $gates_off] with SE off scan_en"
 
 # Scan chains, once stitched

@@ -158,7 +158,7 @@ row "chain lengths" [format "%d to %d flops (%.1f%%)" $shortest $longest $spread
   [expr {$shortest > 0 && $spread <= $chain_spread_max}]
 row "chain rules" "[llength $chain_failures] failures" "none" [expr {![llength $chain_failures]}]
 
-# Non-scan flops: only the OCCs' and the reset synchronizers'
+# Non-scan flops: only the OCCs', the reset synchronizers' and the spares'
 set plain {}
 set stray {}
 foreach cell [all_registers -edge_triggered -cells] {
@@ -169,7 +169,7 @@ foreach cell [all_registers -edge_triggered -cells] {
     continue
   }
   set reason ""
-  dict for {pattern text} $scan::exclude_reasons {
+  dict for {pattern text} [dict merge $scan::exclude_reasons $scan::spare_reasons] {
     if {[string match $pattern $name]} {
       set reason $text
       break
@@ -181,8 +181,8 @@ foreach cell [all_registers -edge_triggered -cells] {
   }
   lappend plain [list $name [$master getName] $reason]
 }
-row "non-scan flops" "[llength $plain], [llength $stray] outside the OCCs and reset synchronizers" \
-  "none outside" [expr {![llength $stray]}]
+row "non-scan flops" "[llength $plain], [llength $stray] with no listed reason" \
+  none [expr {![llength $stray]}]
 
 } message]} {
   abort "error: $message"

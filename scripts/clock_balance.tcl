@@ -65,6 +65,10 @@ foreach pin [concat [all_registers -clock_pins] $sram_pins] {
   }
   dict set seen $name 1
   set clocks [get_property $pin clocks]
+  # Spare flops have their clock tied low
+  if {![llength $clocks] && [string match spare_* $name]} {
+    continue
+  }
   if {[llength $clocks] != 1} {
     lappend problems "clock pin $name is reached by [llength $clocks] clocks"
     continue

@@ -107,6 +107,10 @@ foreach pin [concat [all_registers -clock_pins] $sram_pins] {
     continue
   }
   set clocks [get_property $pin clocks]
+  # Spare flops have their clock tied low
+  if {![llength $clocks] && [string match spare_* $name]} {
+    continue
+  }
   if {[llength $clocks] != 1} {
     abort "clock pin $name is reached by [llength $clocks] clocks"
   }
