@@ -22,11 +22,15 @@ Rates
 A block holds N = 64 samples (the parameter ``FFT_POINTS``), 16 of which overlap the block
 before it, so it brings N - 16 = 48 new samples, or 24 symbols at two samples a symbol. A slice
 reads one block every N/2 = 32 dsp_clk cycles. That is 2(N - 16)/N = 1.5 new samples, or 0.75
-symbols, per cycle, and the 32 slices give 32 x 0.75 x 1.0625 GHz = 25.5 GBd.
+symbols, per cycle. The block is built for two grades on one layout. At the mission's grade
+(dsp_clk 1062.5 MHz) the 32 slices give 32 x 0.75 x 1.0625 GHz = 25.5 GBd, and at the fast grade
+(1106.771 MHz) they give 26.5625 GBd, for the 53.125 Gb/s lane. Throughput and latency are counted
+in dsp_clk cycles, so their limits are the same at both grades.
 
-The input port carries four samples per in_clk beat, 2.5 GS/s. A slice needs 64 samples every 32
-dsp_clk cycles (30.1 ns), which is 2.125 GS/s, so at full rate in_valid is high for 16 of every 18.8
-in_clk cycles, 85% of the time.
+The input port carries four samples per in_clk beat, 2.5 GS/s, and in_clk stays at 625 MHz at
+both grades. A slice needs 64 samples every 32 dsp_clk cycles, which is 2.125 GS/s at the mission's
+grade (in_valid high for 16 of every 18.8 in_clk cycles, 85% of the time) and 2.214 GS/s at the fast
+grade (16 of every 18.07 in_clk cycles, 88.5%).
 
 Data flow
 ---------
@@ -199,39 +203,83 @@ first read of an idle reader. in_ready rises for a first beat only if the backlo
 most 45 cycles and fewer than four blocks are committed and not yet freed. The in_ready register is
 set one in_clk cycle ahead, so the writer tests the backlog 1.7 cycles early against 46.7.
 
-The table follows one block sent back to back, in dsp_clk cycles from its first beat. The in_clk
-period is 1.7 cycles, and a synchronizer may resolve at the first or the second edge after a change.
+The model is re-aligned with the reader at every step of the free count. The reader frees a slot as
+it issues the block's last read, and at that moment its backlog is at most 32 cycles for each block
+still committed and not freed, plus the 4-cycle start delay. The step takes at least two in_clk
+cycles to reach the writer's backlog register, when the real backlog is smaller still, and the writer then keeps the
+lower of its model and that bound. So the model stays an upper bound whatever the ratio r of the
+in_clk period to the dsp_clk period, as long as r is at least 1.7, and the error that a faster
+dsp_clk builds up between steps is cleared once per block.
+
+.. list-table:: Drain and re-alignment at the two grades
+   :header-rows: 1
+
+   * - Grade
+     - r (dsp_clk cycles an in_clk cycle)
+     - Model error between steps
+     - Bound at a step, after the crossing
+   * - Mission, 1062.5 MHz
+     - 1.7
+     - none
+     - at least 3.4 cycles above the real backlog
+   * - Fast, 1106.771 MHz
+     - 1.7708
+     - up to 1.3 cycles a block, pessimistic
+     - at least 3.5 cycles above the real backlog
+
+At the mission's grade the model is exact and the bound never binds, so admission is the same as
+in release 1.1. At the fast grade the model runs up to about 1.3 cycles pessimistic within a block
+and is pulled back at its step. A pessimistic model only admits later, and the backlog test then
+admits a first beat when the real backlog is at most 45 cycles less that error. The reader still
+never waits, because the block's 16 beats take 15 in_clk cycles (26.6 cycles at the fast grade)
+and its first read follows its commit by at most 4.
+
+The table follows one block sent back to back, in dsp_clk cycles from its first beat. A
+synchronizer may resolve at the first or the second edge after a change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 24 24
 
    * - Event
-     - Cycles
+     - r = 1.7
+     - r = 1.7708
    * - 16th beat accepted, full count register updated on the same edge
      - 25.5
+     - 26.6
    * - Full count at the reader's second synchronizer stage
      - 26.5 to 28.5
+     - 27.6 to 29.6
    * - First read, reader idle (next edge)
      - 27.5 to 29.5
+     - 28.6 to 30.6
    * - First read, reader busy (end of the backlog)
      - at most 45
+     - at most 45
    * - First sample pair into the FFT
+     - 3 after the first read
      - 3 after the first read
 
 The 16th beat's SRAM write comes one in_clk cycle after the count update, but it lands in word 15,
 which the reader reads 29 cycles after its first read. A block whose backlog at its first beat lies
 between 29.5 and 45 cycles finds the reader free just as its data is ready or later, so the
-admission window for full throughput is 15.5 cycles, about 9 in_clk cycles. At full rate the source
-is held off about 2.8 in_clk cycles between blocks, and the slice takes exactly 1.5 new samples a
-cycle. With four slots and at most a 45-cycle backlog, a slot is always free when the backlog test
-passes, so the slot test never binds in operation and serves as a guard.
+admission window for full throughput is 15.5 cycles, about 9 in_clk cycles, at the mission's grade
+and 14.4 cycles at the fast grade. At full rate the source is held off between blocks, and the
+slice takes exactly 1.5 new samples a cycle. With four slots and at most a 45-cycle backlog, a slot
+is always free when the backlog test passes, so the slot test never binds in operation and serves
+as a guard.
 
-The model assumes the nominal ratio of 1.7. An in_clk that runs fast against dsp_clk makes it
-optimistic by the frequency offset times the backlog, a small fraction of a cycle over at most 77
-cycles, which the 4 cycles of margin in the latency budget cover. A block with a pause inside it
-commits late and is read late, and the model then holds back the blocks after it, so no other block
-is delayed beyond 45 cycles. The bench checks the result through each block's overall latency.
+An in_clk that runs fast against dsp_clk by the bench's 60 ppm at the mission's grade takes r just
+under 1.7 and makes the model optimistic by that offset times the backlog, a small fraction of a
+cycle over at most 77 cycles, which the margin in the latency budget covers. A block with a pause
+inside it commits late and is read late, and the model then holds back the blocks after it, so no
+other block is delayed beyond 45 cycles. The bench checks the result through each block's overall
+latency, and the input buffer's unit bench runs the ratio range with a source that is always valid.
+
+Note that the bench's source sends 17 beats every 20 in_clk cycles at both grades. That is exactly
+the mission's rate, but at the fast grade it is 1.4391 new samples a dsp_clk cycle, so the bench's
+throughput figure at the fast grade measures the source, not the slice (in_valid is high 85.0% of
+the time and never held back).
 
 Transforms
 ----------
@@ -466,7 +514,7 @@ Clocks and modes
      - Source
      - Domain
    * - dsp_clk
-     - 941.176 ps (1,062.5 MHz)
+     - 941.176 ps (1,062.5 MHz), fast grade 903.529 ps (1,106.771 MHz)
      - Chip PLL
      - Datapath, SRAM reads, register file, snapshot
    * - in_clk
@@ -474,7 +522,7 @@ Clocks and modes
      - Field-reconstruction block, asynchronous to dsp_clk
      - Input buffer write side
    * - cfg_clk
-     - 1,882.353 ps (531.25 MHz)
+     - 1,882.353 ps (531.25 MHz), fast grade 1,807.058 ps
      - PLL divide-by-two, rising edges aligned with dsp_clk
      - AXI slave
    * - scan_clk
@@ -484,10 +532,32 @@ Clocks and modes
 
 dsp_clk and cfg_clk are related and timed together, with no clock groups and no synchronizers
 between them. The SDCs derive both periods from one variable (cfg = 2 x dsp), because periods that
-miss 2:1 by 0.01 ps leave the timer a 0.01 ps window on every path between them. in_clk is
-asynchronous to both. Setup uncertainty is the specification's 28.3, 48, 56.5 and 300 ps for
-dsp_clk, in_clk, cfg_clk and scan_clk, which is 3% of each period rounded up, and hold uncertainty
-is 8 ps. The OCC gates and muxes pass their clocks through, so no generated clocks are needed.
+miss 2:1 by 0.01 ps leave the timer a 0.01 ps window on every path between them, and that variable
+comes from the grade (GRADE, mission or fast) that each sign-off configuration sets for its modes.
+in_clk is asynchronous to both. Setup uncertainty is 3% of each period rounded up and hold
+uncertainty is 8 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - dsp_clk
+     - in_clk
+     - cfg_clk
+     - scan_clk
+   * - Mission, 1062.5 MHz
+     - 28.3 ps
+     - 48 ps
+     - 56.5 ps
+     - 300 ps
+   * - Fast, 1106.771 MHz
+     - 27.2 ps
+     - 48 ps
+     - 54.3 ps
+     - 300 ps
+
+The port budgets keep their absolute values at both grades, because the paths outside the block
+are wires and flops that do not get faster with the clock. The OCC gates and muxes pass their clocks through, so no generated clocks are needed.
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +586,7 @@ is 8 ps. The OCC gates and muxes pass their clocks through, so no generated cloc
 
 In a capture cycle the tester pulses either the OCC clocks or scan_clk, never both. The paths
 between the cfg domain on scan_clk and the dsp domain in capture (the AXI slave to register file
-interface and the lock-up latches) therefore get ``set_max_delay -ignore_clock_latency`` of 0.94 ns
+interface and the lock-up latches) therefore get ``set_max_delay -ignore_clock_latency`` of 0.90 ns
 with ``set_false_path -hold``, with that tester rule as the written reason, and crossing entries for
 capture only. Clock groups would remove the bound, which sign-off does not accept.
 
@@ -569,8 +639,10 @@ Crossings
      - Pin, each OCC clock
      - Three-flop synchronizer
 
-Every asynchronous crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 0.94 ns, the
-specification's longest bound, with ``set_false_path -hold``. A request held for one cfg_clk cycle
+Every asynchronous crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 0.90 ns with
+``set_false_path -hold``. Both grades read the one crossings file, and 0.90 ns is under the fast
+grade's dsp_clk period, so two bits that leave the dsp domain on consecutive edges still arrive in
+order. A request held for one cfg_clk cycle
 is seen at two dsp_clk edges, so requests and responses between the AXI slave and the register file
 pass as toggles and act once. The request fields stay still from the toggle to the answer.
 
@@ -745,11 +817,19 @@ every block: the worst block took 187 cycles (figure bench_block_latency_cycles,
 Timing
 ------
 
-Every unit is pipelined for 941 ps at SS with 5% OCV, 28.3 ps of setup uncertainty, the scan flop's
-18 ps and placement, which leaves about 700 ps of logic a stage. A stage holds at most one
-multiplier or one 16-bit add and a mux, and the wider products (the filter's 16 x 11 and the
-IFFT's 18 x 12) are split over a Booth and carry-save stage and an adder stage. SRAM outputs are
-registered before use.
+Every unit is pipelined for the fast grade's 903.5 ps at SS with 5% OCV, 27.2 ps of setup
+uncertainty, the scan flop's 18 ps and placement, which leaves about 670 ps of logic a stage. A
+stage holds at most one multiplier or one 16-bit add and a mux, and the wider products (the
+filter's 16 x 11 and the IFFT's 18 x 12) are split over a Booth and carry-save stage and an adder
+stage. SRAM outputs are registered before use. Synthesis builds the other multipliers as Booth
+multipliers (Yosys ``-booth``).
+
+Release 1.1's routed database timed at the fast grade failed on 32 endpoints, worst -16.2 ps (run
+whatif_fast). Two register changes within the same cycle counts answer its worst classes. The FFE
+registers the feedback equalizer's LMS error once for each of its seven update lanes, from the
+history's read a cycle ahead, instead of taking one register in the feedback equalizer that drove
+all seven multipliers across the units. Each forward twiddle keeps its own weight registers, which
+synthesis would otherwise share between twiddles.
 
 Floorplan
 ---------

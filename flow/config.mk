@@ -30,7 +30,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ASAP7_USE_VT   = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_ARGS     = -noabc
+export SYNTH_ARGS     = -noabc -booth
 export SYNTH_SCRIPT   = $(FLOW_DIR)/synth.tcl
 export SYNTH_UNITS    ?= rxeq_in_buffer rxeq_fft rxeq_cd_filter rxeq_ifft rxeq_ffe rxeq_dfe \
                         rxeq_snapshot rxeq_axi_slave rxeq_regs rxeq_occ

@@ -183,9 +183,12 @@ estimate_parasitics -placement
 # cfg_clk and dsp_clk have aligned edges at their ports, but the cfg tree
 # (about a hundred registers) comes out far shorter than the dsp tree. Left so,
 # hold repair pads every cfg to dsp path by the difference, and in capture mode
-# those paths then overrun their 940 ps bound. A chain of buffers at the root of
+# those paths then overrun their 900 ps bound. A chain of buffers at the root of
 # the cfg tree brings its registers to the dsp registers' mean arrival. The
 # arrivals are taken with scan_mode held at 0, so that scan_clk is not counted.
+# The placement estimate left release 1.1's routed cfg registers 28.6 ps late,
+# so the buffers are RVT, and the ECO stage swaps them to faster twins on the
+# routed database until the two means meet (flow/eco.tcl).
 proc mean_arrival {clock} {
   set total 0.0
   set count 0
@@ -207,7 +210,7 @@ for {set stage 1} {$stage <= 20} {incr stage} {
   if {$gap < 15} {
     break
   }
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net $cfg_root -buffer_name cfg_clock_delay_buffer_$stage \
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $cfg_root -buffer_name cfg_clock_delay_buffer_$stage \
     -net_name cfg_clock_delay_$stage -location [lmap value $mux_location {expr {$value / double([$block getDbUnitsPerMicron])}}]
   estimate_parasitics -placement
 }

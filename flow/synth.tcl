@@ -17,6 +17,14 @@ foreach unit $::env(SYNTH_UNITS) {
   }
 }
 
+# Registers copied on purpose to share out a fan-out (named *_copy), and each
+# twiddle multiplier's own weight registers, which opt_merge would otherwise
+# join into one driver across the unit (run whatif_fast)
+yosys proc
+set kept_registers {w:*_copy w:*g_forward.weight_* %u %ci1:+$dff[Q] t:$dff %i}
+setattr -set keep 1 {*}$kept_registers
+puts "Kept registers: [llength [split [string trim [tee -q -s result.string select -list {*}$kept_registers]] \n]] cells"
+
 # Coarse and fine generic synthesis, adders as Kogge-Stone carry trees
 set synth_args [list {*}$::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -top $::env(DESIGN_NAME) -flatten -run :fine {*}$synth_args
@@ -33,7 +41,8 @@ clockgate -pos {*}$::env(SYNTH_CLOCK_GATE) -tie_lo SE -min_net_size $::env(SYNTH
 
 # Latches and flops
 techmap -map $::env(LATCH_MAP_FILE)
-dfflibmap {*}$lib_args {*}$lib_dont_use_args
+# Plain flops only; the floorplan swaps them for scan flops.
+dfflibmap {*}$lib_args {*}$lib_dont_use_args -dont_use SDF*
 opt
 setundef -zero
 

@@ -16,7 +16,7 @@ module rxeq_dfe (
 
   input  logic        history_request,
   output logic        history_valid,
-  output logic [8:0]  history_error,
+  output logic [8:0]  history_error_next,
 
   input  logic        dfe_adapt,
   input  logic [3:0]  dfe_step,
@@ -193,6 +193,7 @@ module rxeq_dfe (
   logic [13:0]      history_entry;
   logic [1:0]       history_read_valid;
   logic [1:0][13:0] history_read_data;
+  logic [1:0][13:0] history_read_next;
   logic [2:0]       request_delay;
 
   always_comb begin
@@ -218,11 +219,12 @@ module rxeq_dfe (
     .write_data (history_entry),
     .read       ({request_delay[2], history_request}),
     .read_valid (history_read_valid),
-    .read_data  (history_read_data)
+    .read_data  (history_read_data),
+    .read_next  (history_read_next)
   );
 
   assign history_valid = history_read_valid[0];
-  assign history_error = history_read_data[0][12:4];
+  assign history_error_next = history_read_next[0][12:4];
 
   // Updates w = rshift(e * a, step), a = 2 * sym - 3. The entry waits a cycle behind its step.
   logic [12:0]     update_entry;
@@ -262,7 +264,7 @@ module rxeq_dfe (
   ) u_update (
     .clock  (clock),
     .step   (update_step),
-    .error  (update_entry[12:4]),
+    .error  ({2{update_entry[12:4]}}),
     .factor (level),
     .update (update)
   );

@@ -24,7 +24,7 @@ module rxeq_ffe (
 
   output logic        history_request,
   input  logic        history_valid,
-  input  logic [8:0]  history_error,
+  input  logic [8:0]  history_error_next,
 
   output logic        equalized_valid,
   output logic        equalized_first,
@@ -174,6 +174,16 @@ module rxeq_ffe (
     end
   end
 
+  // The error comes from the feedback equalizer's history a cycle early and is
+  // registered here once for each lane. A single register driving all seven
+  // multipliers across the unit boundary was the worst path at the fast grade
+  // (run whatif_fast). Synthesis keeps the copies (flow/synth.tcl).
+  logic [6:0][8:0] history_error_copy;
+
+  always_ff @(posedge clock) begin
+    history_error_copy <= {7{history_error_next}};
+  end
+
   rxeq_lms_update #(
     .FACTOR_WIDTH (8),
     .SUM_WIDTH    (17),
@@ -182,7 +192,7 @@ module rxeq_ffe (
   ) u_update (
     .clock  (clock),
     .step   (update_step),
-    .error  (history_error),
+    .error  (history_error_copy),
     .factor (earlier),
     .update (update)
   );

@@ -5,6 +5,8 @@
 // dropped as a frame error. in_ready admits a block's first beat only when a
 // slot is free and a model of the reader shows that the block's first read
 // will start within 45 dsp_clk cycles, and an admitted block is never stalled.
+// The model follows the reader's free count, so it holds for any dsp_clk of
+// 1.7 in_clk cycles or more.
 
 module rxeq_in_writer (
   input  logic        clock,
@@ -29,10 +31,11 @@ module rxeq_in_writer (
 
   // Reader backlog model, in tenths of a dsp_clk cycle: an upper bound on the
   // time to the reader's next possible first read. The free count arrives too
-  // late to show how far the reader has got, so the writer tracks it itself.
-  // An in_clk cycle is exactly 1.7 dsp_clk cycles (625 and 1062.5 MHz), and
-  // a slower in_clk only makes the bound pessimistic. From a commit to the
-  // first read takes at most 4 cycles: one to the first synchronizer flop,
+  // late to show how far the reader has got, so the writer tracks it itself
+  // and re-aligns with each step of the free count. The model drains 1.7
+  // cycles an in_clk cycle, exact at 625 and 1062.5 MHz, and any faster
+  // dsp_clk only makes it pessimistic until the next step. From a commit to
+  // the first read takes at most 4 cycles: one to the first synchronizer flop,
   // one more if it goes metastable, one through the second and one to the
   // SRAM edge.
   localparam logic [9:0] IN_CYCLE = 10'd17;
@@ -157,17 +160,39 @@ module rxeq_in_writer (
   logic [9:0] backlog;
   logic [9:0] backlog_decayed;
   logic [9:0] backlog_started;
+  logic [9:0] backlog_modelled;
 
-  assign backlog_decayed = (backlog > IN_CYCLE) ? backlog - IN_CYCLE : 10'd0;
-  assign backlog_started = (backlog_decayed > START_DELAY) ? backlog_decayed : START_DELAY;
+  assign backlog_decayed  = (backlog > IN_CYCLE) ? backlog - IN_CYCLE : 10'd0;
+  assign backlog_started  = (backlog_decayed > START_DELAY) ? backlog_decayed : START_DELAY;
+  assign backlog_modelled = commit ? backlog_started + READ_SPAN : backlog_decayed;
+
+  // Re-alignment with the reader
+  // The free count steps as the reader issues a block's last read. At that
+  // moment the reader's backlog is at most one read span for each block still
+  // committed, plus the start delay, and by the time the step has crossed it
+  // can only be less. The model keeps the lower of the two, so when dsp_clk
+  // runs faster than 1.7 cycles an in_clk cycle (the fast grade) its
+  // pessimism is cleared at every block instead of growing.
+  logic [2:0]  free_count_seen;
+  logic        free_step;
+  logic [2:0]  occupied_next;
+  logic [10:0] backlog_bound;
+
+  always_ff @(posedge clock) begin
+    free_count_seen <= free_count;
+  end
+
+  assign free_step     = free_count != free_count_seen;
+  assign occupied_next = block_count_next - free_count;
+  assign backlog_bound = 11'(occupied_next) * 11'(READ_SPAN) + 11'(START_DELAY);
 
   always_ff @(posedge clock) begin
     if (flush) begin
       backlog <= 10'd0;
-    end else if (commit) begin
-      backlog <= backlog_started + READ_SPAN;
+    end else if (free_step && backlog_bound < 11'(backlog_modelled)) begin
+      backlog <= 10'(backlog_bound);
     end else begin
-      backlog <= backlog_decayed;
+      backlog <= backlog_modelled;
     end
   end
 

@@ -2,7 +2,8 @@
 // entry of symbol n - 15, so the delay is counted in symbols whatever the gaps between blocks.
 // Entry j lives at address j mod 16 and is overwritten only by symbol j + 16, which leaves the
 // feedback equalizer well after both ports have read it. The first 15 reads after reset come back
-// not valid, because those symbols have no source 15 symbols earlier.
+// not valid, because those symbols have no source 15 symbols earlier. read_next is the entry that
+// read_data will hold after the next edge, for a reader that keeps its own copies.
 module rxeq_lms_history #(
   parameter int WIDTH = 13
 ) (
@@ -14,7 +15,8 @@ module rxeq_lms_history #(
 
   input  logic [1:0]            read,
   output logic [1:0]            read_valid,
-  output logic [1:0][WIDTH-1:0] read_data
+  output logic [1:0][WIDTH-1:0] read_data,
+  output logic [1:0][WIDTH-1:0] read_next
 );
 
   // Entries
@@ -57,9 +59,10 @@ module rxeq_lms_history #(
 
     // Address n + 1 is n - 15 modulo 16
     always_ff @(posedge clock) begin
-      data <= entry[read_count + 4'd1];
+      data <= read_next[port];
     end
 
+    assign read_next[port] = entry[read_count + 4'd1];
     assign read_valid[port] = valid;
     assign read_data[port] = data;
   end

@@ -9,7 +9,7 @@ module rxeq_lms_update #(
 ) (
   input  logic                               clock,
   input  logic [3:0]                         step,
-  input  logic [8:0]                         error,
+  input  logic [LANES-1:0][8:0]              error,
   input  logic [LANES-1:0][FACTOR_WIDTH-1:0] factor,
   output logic [LANES-1:0][RESULT_WIDTH-1:0] update
 );
@@ -29,7 +29,7 @@ module rxeq_lms_update #(
     logic [RESULT_WIDTH-1:0]     result;
 
     always_ff @(posedge clock) begin
-      sum <= signed'(error) * signed'(factor[lane]) + signed'(constant);
+      sum <= signed'(error[lane]) * signed'(factor[lane]) + signed'(constant);
       result <= RESULT_WIDTH'(sum >>> shift_step);
     end
 

@@ -223,7 +223,7 @@ module rxeq_slice #(
 
   logic        history_request;
   logic        history_valid;
-  logic [8:0]  history_error;
+  logic [8:0]  history_error_next;
   logic        equalized_valid;
   logic        equalized_first;
   logic        equalized_warmup;
@@ -249,7 +249,7 @@ module rxeq_slice #(
     .ffe_taps        (ffe_taps),
     .history_request (history_request),
     .history_valid   (history_valid),
-    .history_error   (history_error),
+    .history_error_next (history_error_next),
     .equalized_valid (equalized_valid),
     .equalized_first (equalized_first),
     .equalized_warmup (equalized_warmup),
@@ -269,7 +269,7 @@ module rxeq_slice #(
     .equalized       (equalized),
     .history_request (history_request),
     .history_valid   (history_valid),
-    .history_error   (history_error),
+    .history_error_next (history_error_next),
     .dfe_adapt       (equalized_dfe_adapt),
     .dfe_step        (block_dfe_step),
     .tap_write       (dfe_tap_write),

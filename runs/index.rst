@@ -231,3 +231,12 @@ detailed routing.
      - 
      - 
      - 
+   * - `whatif_fast <whatif_fast.rst>`_
+     - release 1.1's routed database timed at the fast grade, unchanged (32 endpoints fail at SS,
+       none in hold), with an SLVT trial
+     - -16.2
+     - -259.8
+     - +2.6 (shift, FF)
+     - 
+     - 
+     - 10,689 (release 1.1)
