@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan's review worked concrete cases through the plan and recomputed its budgets, and found R1
-to R16. A second review of the plan found S1 to S4. Each row gives the failing case, its severity,
+to R16. A second review of the plan found S1 to S4, release 1.1's review E1 to E4 and release
+2.0's F1 to F5. Each row gives the failing case, its severity,
 the fix now in the specification or the reason for none, and what covers it with its result. Bench
 runs are named as in the specification, sign-off checks by the names the sign-off command uses, and
 other runs by their records. Sign-off passed in run release_1.0 (``signoff run --release``,
@@ -265,3 +266,56 @@ ECO on the 1.0 routed database. Its review found E1 to E4.
        inverters that the change leaves without load are removed, as listed, and the 17 resized
        cells are the repair's Vt swaps (16 u_regs/response_data flops and one u_ifft flop, SDFHx1
        L to R), which keep the footprint (runs control_signoff and control_release).
+   * - F1
+     - The writer's backlog model drains a fixed 1.7 cycles per in_clk cycle and is never
+       re-aligned. At the fast grade (1.7708) it admits a block every 33.3 cycles, and a faster
+       fixed drain lets the mission's grade's latency grow without bound. The input buffer's unit
+       bench also found that with in_clk 60 ppm fast at the mission's grade (r = 1.6999) release
+       1.1's model turns optimistic by about 0.002 cycles a block, so under endless traffic a first
+       read passes 45 cycles after about 34 us and 55 cycles after about 0.2 ms.
+     - Serious
+     - The model is set, up or down, to a bound from the reader's own progress at every step of
+       the free count, so the error of any ratio lasts one block. The specification states the
+       range 1.65 to 1.84 and re-derives the admission table at both ratios, and the latency margin
+       comes from its own worst case (198 of 208).
+     - The input buffer's unit bench over r = 1.6999 (3,000 blocks), 1.7, 1.7708, 1.80 and 1.85 with
+       an always-valid source: 1.5000 samples a cycle, worst first read 38.5 cycles, pass (169 of
+       169). The locked bench: 18 of 18 at the mission's grade with release 1.1's figures (1.5, 187
+       cycles); at the fast grade every run passes but the three workload runs, whose source gives
+       17 beats in 20 in_clk cycles, 1.4391 samples a cycle, at both grades. Those runs are on the
+       pending list (run adm_bench).
+   * - F2
+     - The locked bench aims CONTROL writes at a block's FFE entry, 14 cycles before its first
+       decision and 37 before dec_last, so a register added after the FFE entry makes the block
+       run with adaptation off, and the bench fails at both grades.
+     - Serious
+     - No stage is added after the FFE entry. The two timing changes of release 2.0 keep every
+       cycle count: the LMS error is registered in the FFE from the history's read a cycle ahead,
+       and synthesis builds Booth multipliers.
+     - ``control`` at both grades: pass (run adm_bench).
+   * - F3
+     - The supply pins are the M9 straps at a 10.8 um pitch, which the chip's grid joins. A new
+       grid with another M9 pitch moves them while the LEF's signal pins stay.
+     - Serious
+     - M8 and M9 keep release 1.1's grid (flow/pdn.tcl); only M1 to M7 may change. A DEF of release
+       1.1's outline, pins and supply pin shapes (signoff/rxeq_slice_release_1.1.def, written by
+       flow/reference_def.tcl) is the start of ``frozen``, and scripts/lef_pins.py compares every
+       LEF pin shape with it.
+     - ``frozen`` (ports, pins, pin_order, outline) on release 1.1's database against the DEF:
+       pass, and fail on a signal pin moved by 0.14 um. ``frozen`` does not compare the supply
+       pins: a strap moved by 1 um still passed. scripts/lef_pins.py: pass on release 1.1's LEF,
+       fail on the moved strap. Not yet run on a release 2.0 layout.
+   * - F4
+     - The crossing bounds of 940 ps are over the fast period, so in a dsp reset the reader's ack
+       and restart, changed on consecutive edges, could arrive out of order.
+     - Minor
+     - One crossings SDC for both grades with 900 ps bounds (constraints/crossings.sdc), and the
+       capture-mode bounds between scan_clk and the fast clocks at 900 ps too.
+     - ``reset_dsp`` at the fast grade: pass (run adm_bench). ``sdc`` and ``constrained`` of
+       rxeq_slice-fast: not yet run on a layout.
+   * - F5
+     - 3% of 903.529 ps is 27.106 ps and of 1807.059 ps 54.212 ps, so 27.1 and 54.2 ps are under 3%.
+     - Minor
+     - constraints/clocks.sdc takes 27.2 and 54.3 ps at the fast grade, rounded up as at the
+       mission's grade.
+     - ``sdc`` of rxeq_slice-fast in every mode: not yet run on a layout.

@@ -204,35 +204,47 @@ most 45 cycles and fewer than four blocks are committed and not yet freed. The i
 set one in_clk cycle ahead, so the writer tests the backlog 1.7 cycles early against 46.7.
 
 The model is re-aligned with the reader at every step of the free count. The reader frees a slot as
-it issues the block's last read, and at that moment its backlog is at most 32 cycles for each block
-still committed and not freed, plus the 4-cycle start delay. The step takes at least two in_clk
-cycles to reach the writer's backlog register, when the real backlog is smaller still, and the writer then keeps the
-lower of its model and that bound. So the model stays an upper bound whatever the ratio r of the
-in_clk period to the dsp_clk period, as long as r is at least 1.7, and the error that a faster
-dsp_clk builds up between steps is cleared once per block.
+it issues the block's last read, and at that moment its backlog is at least 32 cycles and at most 32
+cycles plus the 4-cycle start delay for each block still committed and not freed. The step takes
+two to four in_clk cycles, at most 7.2 dsp_clk cycles, to reach the writer's backlog register. The
+writer therefore sets the model to the upper bound (32 cycles a block plus 4) where the model stands
+above it, and also where it stands more than 7.2 cycles below the lower bound (32 cycles a block),
+since the model has then turned optimistic. At r = 1.7 (r is the in_clk period over the dsp_clk
+period) the model is exact and neither test binds, so admission is release 1.1's.
 
-.. list-table:: Drain and re-alignment at the two grades
+.. list-table:: Drain and re-alignment over the range of r
    :header-rows: 1
 
-   * - Grade
-     - r (dsp_clk cycles an in_clk cycle)
-     - Model error between steps
-     - Bound at a step, after the crossing
-   * - Mission, 1062.5 MHz
-     - 1.7
-     - none
-     - at least 3.4 cycles above the real backlog
-   * - Fast, 1106.771 MHz
-     - 1.7708
-     - up to 1.3 cycles a block, pessimistic
-     - at least 3.5 cycles above the real backlog
+   * - r
+     - Model between steps
+     - At a step
+     - First read after the first beat
+   * - 1.7, the mission's grade
+     - exact
+     - unchanged
+     - at most 45 cycles
+   * - 1.7 to 1.84, the fast grade at 1.7708
+     - pessimistic, up to 1.4 cycles a block at 1.7708
+     - cut to the upper bound
+     - at most 45 cycles
+   * - 1.65 to 1.7, an in_clk that runs fast
+     - optimistic, 0.002 cycles a block at 60 ppm
+     - raised to the upper bound once 0.4 to 3.9 cycles optimistic
+     - at most 49 cycles
 
-At the mission's grade the model is exact and the bound never binds, so admission is the same as
-in release 1.1. At the fast grade the model runs up to about 1.3 cycles pessimistic within a block
-and is pulled back at its step. A pessimistic model only admits later, and the backlog test then
-admits a first beat when the real backlog is at most 45 cycles less that error. The reader still
-never waits, because the block's 16 beats take 15 in_clk cycles (26.6 cycles at the fast grade)
-and its first read follows its commit by at most 4.
+A pessimistic model only admits later. The backlog test then admits a first beat when the real
+backlog is at most 45 cycles less that error, which leaves most of the 15.5-cycle admission window
+below, and the reader still never waits, because the block's 16 beats take 15 in_clk cycles (26.6
+cycles at the fast grade) and its first read follows its commit by at most 4. Below 1.7 the
+model can only turn optimistic while the reader never idles, since an idle reader re-bases it at
+the next commit, and then each block starts as the one before it ends. The lower bound is then
+exact at the free count's step, and the optimism is caught once it passes 7.2 cycles less the
+crossing's lag, 0.4 to 3.9 cycles. A first read can then come up to 4 cycles late, within the
+budget's 4 cycles of margin, so a block's latency stays within 198 + 4 = 202 cycles. That case
+needs an in_clk that runs fast and a source that never pauses for hundreds of blocks. The stated
+range of r is 1.65 to 1.84: above it the source is held off long enough that the reader waits
+between blocks. The input buffer's unit bench runs 1.6999 (3,000 blocks), 1.7,
+1.7708, 1.80 and 1.84 with a source that is always valid.
 
 The table follows one block sent back to back, in dsp_clk cycles from its first beat. A
 synchronizer may resolve at the first or the second edge after a change.
@@ -269,12 +281,9 @@ slice takes exactly 1.5 new samples a cycle. With four slots and at most a 45-cy
 is always free when the backlog test passes, so the slot test never binds in operation and serves
 as a guard.
 
-An in_clk that runs fast against dsp_clk by the bench's 60 ppm at the mission's grade takes r just
-under 1.7 and makes the model optimistic by that offset times the backlog, a small fraction of a
-cycle over at most 77 cycles, which the margin in the latency budget covers. A block with a pause
-inside it commits late and is read late, and the model then holds back the blocks after it, so no
-other block is delayed beyond 45 cycles. The bench checks the result through each block's overall
-latency, and the input buffer's unit bench runs the ratio range with a source that is always valid.
+A block with a pause inside it commits late and is read late, and the model then holds back the
+blocks after it, so no other block is delayed beyond 45 cycles. The bench checks the result through
+each block's overall latency.
 
 Note that the bench's source sends 17 beats every 20 in_clk cycles at both grades. That is exactly
 the mission's rate, but at the fast grade it is 1.4391 new samples a dsp_clk cycle, so the bench's

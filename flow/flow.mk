@@ -29,7 +29,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/rxeq_slice/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/rxeq_slice/$(FLOW_VARIANT)
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: synth floorplan place cts_trial route finish check-floorplan
+.PHONY: synth floorplan place cts grt cts_trial route finish check-floorplan
 
 synth:
 	$(ORFS) synth
@@ -39,6 +39,13 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+# Global route, where a layout is judged before detailed routing
+grt:
+	$(ORFS) grt
 
 route:
 	$(ORFS) route

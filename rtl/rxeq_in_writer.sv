@@ -5,8 +5,8 @@
 // dropped as a frame error. in_ready admits a block's first beat only when a
 // slot is free and a model of the reader shows that the block's first read
 // will start within 45 dsp_clk cycles, and an admitted block is never stalled.
-// The model follows the reader's free count, so it holds for any dsp_clk of
-// 1.7 in_clk cycles or more.
+// The model follows the reader's free count, so it holds over the range of
+// clock ratios that the specification states.
 
 module rxeq_in_writer (
   input  logic        clock,
@@ -33,8 +33,8 @@ module rxeq_in_writer (
   // time to the reader's next possible first read. The free count arrives too
   // late to show how far the reader has got, so the writer tracks it itself
   // and re-aligns with each step of the free count. The model drains 1.7
-  // cycles an in_clk cycle, exact at 625 and 1062.5 MHz, and any faster
-  // dsp_clk only makes it pessimistic until the next step. From a commit to
+  // cycles an in_clk cycle, exact at 625 and 1062.5 MHz, and the error of any
+  // other ratio lasts only until the next step. From a commit to
   // the first read takes at most 4 cycles: one to the first synchronizer flop,
   // one more if it goes metastable, one through the second and one to the
   // SRAM edge.
@@ -167,30 +167,40 @@ module rxeq_in_writer (
   assign backlog_modelled = commit ? backlog_started + READ_SPAN : backlog_decayed;
 
   // Re-alignment with the reader
-  // The free count steps as the reader issues a block's last read. At that
-  // moment the reader's backlog is at most one read span for each block still
-  // committed, plus the start delay, and by the time the step has crossed it
-  // can only be less. The model keeps the lower of the two, so when dsp_clk
-  // runs faster than 1.7 cycles an in_clk cycle (the fast grade) its
-  // pessimism is cleared at every block instead of growing.
+  // The free count steps as the reader issues a block's last read, when the
+  // reader's backlog is at most one read span for each block still committed
+  // plus the start delay, and at least one read span for each. The step
+  // reaches the backlog register two to four in_clk cycles later, at most 7.2
+  // cycles. Above the upper bound the model is cut to it, which clears the
+  // pessimism of a fast dsp_clk (the fast grade) at every block. Below the
+  // lower bound it has turned optimistic (an in_clk that runs fast), and it is
+  // raised to the upper bound. At exactly 1.7 neither binds.
+  localparam logic [10:0] STEP_LAG = 11'd72;
+
   logic [2:0]  free_count_seen;
   logic        free_step;
   logic [2:0]  occupied_next;
-  logic [10:0] backlog_bound;
+  logic [10:0] committed_span;
+  logic [10:0] backlog_upper;
+  logic        above_upper;
+  logic        below_lower;
 
   always_ff @(posedge clock) begin
     free_count_seen <= free_count;
   end
 
-  assign free_step     = free_count != free_count_seen;
-  assign occupied_next = block_count_next - free_count;
-  assign backlog_bound = 11'(occupied_next) * 11'(READ_SPAN) + 11'(START_DELAY);
+  assign free_step      = free_count != free_count_seen;
+  assign occupied_next  = block_count_next - free_count;
+  assign committed_span = 11'(occupied_next) * 11'(READ_SPAN);
+  assign backlog_upper  = committed_span + 11'(START_DELAY);
+  assign above_upper    = backlog_upper < 11'(backlog_modelled);
+  assign below_lower    = 11'(backlog_modelled) + STEP_LAG < committed_span;
 
   always_ff @(posedge clock) begin
     if (flush) begin
       backlog <= 10'd0;
-    end else if (free_step && backlog_bound < 11'(backlog_modelled)) begin
-      backlog <= 10'(backlog_bound);
+    end else if (free_step && (above_upper || below_lower)) begin
+      backlog <= (backlog_upper > 11'd1023) ? 10'd1023 : 10'(backlog_upper);
     end else begin
       backlog <= backlog_modelled;
     end

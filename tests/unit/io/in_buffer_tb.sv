@@ -7,7 +7,8 @@
 // committed before traffic resumed may be lost, and nothing else.
 //
 // Modes: workload (valid 85% of cycles at random), periodic (17 of every 20
-// cycles), full (always valid), burst (each block back to back, random gaps),
+// cycles), full (always valid, where the steady blocks must also be read back
+// to back), burst (each block back to back, random gaps),
 // errors (workload with malformed blocks), error_storm (mostly one-beat
 // blocks), in_reset, dsp_reset and both_resets (malformed blocks and resets
 // of one domain at a time in mid-traffic), and fast_clock (in_clk at 1 GHz,
@@ -20,10 +21,17 @@
 
 module in_buffer_tb;
 
-  localparam int DSP_PERIOD_PS = 941;
-  localparam real DSP_PERIOD = 0.941;
+  // Clock periods in ps, mission grade by default. drift_ppm moves in_clk as
+  // in the top-level bench, so -60 gives a ratio of 1.6999.
+  real         dsp_period_ps = 941.176;
+  real         in_period_ps = 1600.0;
+  real         drift_ppm = 0.0;
+  real         dsp_period = 0.0;
+  real         in_period = 0.0;
 
-  int          in_period_ps = 1600;
+  // First beat to first read: 45 cycles from a ratio of 1.7 up, and 49 below,
+  // where the specification lets the model run up to 4 cycles optimistic
+  real         admission_limit = 45.0;
   int unsigned seed = 1;
   string       mode = "workload";
   int          blocks = 300;
@@ -38,13 +46,17 @@ module in_buffer_tb;
   bit fast_clock = 1'b0;
   bit in_resets = 1'b0;
   bit dsp_resets = 1'b0;
+  bit reads_counted = 1'b0;
+  bit steady_reads = 1'b0;
 
   // Clocks with a random phase between them
-  logic in_clk = 1'b0;
-  logic dsp_clk = 1'b0;
-  logic in_rst_n = 1'b0;
-  logic dsp_rst_n = 1'b0;
-  int   phase_ps;
+  logic   in_clk = 1'b0;
+  logic   dsp_clk = 1'b0;
+  logic   in_rst_n = 1'b0;
+  logic   dsp_rst_n = 1'b0;
+  real    phase_ps;
+  longint in_edges = 0;
+  longint dsp_edges = 0;
 
   initial begin
     if ($value$plusargs("seed=%d", seed)) begin
@@ -53,30 +65,45 @@ module in_buffer_tb;
     end
     if ($value$plusargs("blocks=%d", blocks)) begin
     end
-    periodic     = mode == "periodic";
-    always_valid = mode == "full" || mode == "fast_clock";
-    burst        = mode == "burst";
-    storm        = mode == "error_storm";
-    malformed    = mode == "errors" || storm || mode == "in_reset" || mode == "dsp_reset" || mode == "both_resets";
-    fast_clock   = mode == "fast_clock";
-    in_resets    = mode == "in_reset" || mode == "both_resets";
-    dsp_resets   = mode == "dsp_reset" || mode == "both_resets";
-    if (fast_clock) begin
-      in_period_ps = 1000;
+    if ($value$plusargs("dsp_period_ps=%f", dsp_period_ps)) begin
     end
+    if ($value$plusargs("drift_ppm=%f", drift_ppm)) begin
+    end
+    periodic      = mode == "periodic";
+    always_valid  = mode == "full" || mode == "fast_clock";
+    burst         = mode == "burst";
+    storm         = mode == "error_storm";
+    malformed     = mode == "errors" || storm || mode == "in_reset" || mode == "dsp_reset" || mode == "both_resets";
+    fast_clock    = mode == "fast_clock";
+    in_resets     = mode == "in_reset" || mode == "both_resets";
+    dsp_resets    = mode == "dsp_reset" || mode == "both_resets";
+    reads_counted = !in_resets && !dsp_resets;
+    steady_reads  = mode == "full";
+    if (fast_clock) begin
+      in_period_ps = 1000.0;
+    end
+    in_period_ps = in_period_ps * (1.0 + drift_ppm * 1.0e-6);
+    in_period = in_period_ps / 1000.0;
+    dsp_period = dsp_period_ps / 1000.0;
+    if (in_period_ps / dsp_period_ps < 1.7 - 1.0e-9)
+      admission_limit = 49.0;
     void'($urandom(seed));
-    phase_ps = $urandom % in_period_ps;
-    #(phase_ps * 1ps);
+    phase_ps = ($urandom % 100000) * in_period_ps / 100000.0;
     forever begin
-      #((in_period_ps / 2) * 1ps) in_clk = 1'b1;
-      #((in_period_ps / 2) * 1ps) in_clk = 1'b0;
+      in_edges++;
+      #(phase_ps / 1000.0 + in_edges * in_period / 2.0 - $realtime);
+      in_clk = ~in_clk;
     end
   end
 
+  // Edges are placed from time zero rather than from the previous edge, so
+  // the 1 ps rounding of each delay does not add up over a run.
   initial begin
+    wait (dsp_period > 0.0);
     forever begin
-      #((DSP_PERIOD_PS / 2) * 1ps) dsp_clk = 1'b1;
-      #((DSP_PERIOD_PS - DSP_PERIOD_PS / 2) * 1ps) dsp_clk = 1'b0;
+      dsp_edges++;
+      #(dsp_edges * dsp_period / 2.0 - $realtime);
+      dsp_clk = ~dsp_clk;
     end
   end
 
@@ -134,6 +161,7 @@ module in_buffer_tb;
   bit      ready_low_seen = 1'b0;
   int      resets = 0;
   int      first_cycle_accepts = 0;
+  int      stalls = 0;
 
   // Source
   bit          source_done = 1'b0;
@@ -259,7 +287,7 @@ module in_buffer_tb;
 
     // Handshake on this edge
     if (in_valid && in_ready) begin
-      if (in_reset || (dsp_reset_since >= 0.0 && now > dsp_reset_since + 7 * in_period_ps / 1000.0)) begin
+      if (in_reset || (dsp_reset_since >= 0.0 && now > dsp_reset_since + 7 * in_period)) begin
         $display("ERROR %0t: beat accepted while a domain is in reset", now);
         errors++;
       end
@@ -294,8 +322,9 @@ module in_buffer_tb;
                  && dsp_reset_since < 0.0 && now > last_event + 30.0) begin
       $display("ERROR %0t: beat %0d of an admitted block stalled", now, frame_count);
       errors++;
+      stalls++;
     end
-    if (resume_pending && !in_ready && (in_reset || (last_event_dsp && now > last_event + 7 * in_period_ps / 1000.0))) begin
+    if (resume_pending && !in_ready && (in_reset || (last_event_dsp && now > last_event + 7 * in_period))) begin
       ready_low_seen = 1'b1;
     end
     offered_before = in_valid;
@@ -333,7 +362,7 @@ module in_buffer_tb;
   // Resets in mid-traffic
   task automatic reset_in_domain();
     int length = ($urandom % 2 == 0) ? 2 + $urandom % 3 : 3 + $urandom % 30;
-    #(($urandom % in_period_ps) * 1ps);
+    #(($urandom % 1000) * in_period / 1000.0);
     last_event = $realtime;
     resume_pending = 1'b1;
     ready_low_seen = 1'b0;
@@ -341,14 +370,14 @@ module in_buffer_tb;
     resets++;
     in_rst_n = 1'b0;
     in_reset_since = $realtime;
-    #((length * in_period_ps) * 1ps);
+    #(length * in_period);
     in_rst_n = 1'b1;
     in_reset_since = -1.0;
   endtask
 
   task automatic reset_dsp_domain();
     int length = ($urandom % 2 == 0) ? 2 + $urandom % 3 : 3 + $urandom % 30;
-    #(($urandom % DSP_PERIOD_PS) * 1ps);
+    #(($urandom % 1000) * dsp_period / 1000.0);
     last_event = $realtime;
     resume_pending = 1'b1;
     ready_low_seen = 1'b0;
@@ -356,7 +385,7 @@ module in_buffer_tb;
     resets++;
     dsp_rst_n = 1'b0;
     dsp_reset_since = $realtime;
-    #((length * DSP_PERIOD_PS) * 1ps);
+    #(length * dsp_period);
     dsp_rst_n = 1'b1;
     @(posedge dsp_clk);
     @(posedge dsp_clk);
@@ -387,6 +416,42 @@ module in_buffer_tb;
     end
   end
 
+  // SRAM reads, on dsp_clk
+  // A reset may cut a block's read short, so reads are counted into blocks
+  // only in the modes without resets. There a block is 32 reads on
+  // consecutive cycles and every 32nd read starts a block.
+  longint  dsp_cycle = 0;
+  int      reads = 0;
+  longint  last_read_cycle = 0;
+  realtime first_read_time[$];
+  longint  first_read_cycle[$];
+
+  always @(posedge dsp_clk) begin
+    logic [3:0] read_enables;
+    dsp_cycle++;
+    read_enables = {dut.u_ram_b1.read_enable, dut.u_ram_b0.read_enable, dut.u_ram_a1.read_enable,
+                    dut.u_ram_a0.read_enable};
+    if ($realtime > 5.0 && $isunknown(read_enables)) begin
+      $display("ERROR %0t: unknown SRAM read enable", $realtime);
+      errors++;
+    end else if ($countones(read_enables) > 1) begin
+      $display("ERROR %0t: SRAM reads %b on one edge", $realtime, read_enables);
+      errors++;
+    end
+    if (reads_counted && read_enables != 4'd0 && !$isunknown(read_enables)) begin
+      if (reads % 32 == 0) begin
+        first_read_time.push_back($realtime);
+        first_read_cycle.push_back(dsp_cycle);
+      end else if (last_read_cycle != dsp_cycle - 1) begin
+        $display("ERROR %0t: read %0d of a block came %0d cycles after the read before", $realtime, reads % 32 + 1,
+                 dsp_cycle - last_read_cycle);
+        errors++;
+      end
+      last_read_cycle = dsp_cycle;
+      reads++;
+    end
+  end
+
   // Stream monitor, on dsp_clk
   bit            dsp_reset_before = 1'b0;
   logic [1279:0] stream_data;
@@ -399,6 +464,10 @@ module in_buffer_tb;
   realtime       window_start = -1.0;
   realtime       window_end;
   int            window_blocks = 0;
+  longint        previous_read_cycle = 0;
+  int            steady_blocks = 0;
+  int            steady_late = 0;
+  longint        steady_longest = 0;
 
   function automatic logic [19:0] sample_of(logic [1279:0] data, int n);
     return data[n*20+:20];
@@ -406,8 +475,44 @@ module in_buffer_tb;
 
   task automatic block_received();
     realtime read_start;
+    longint  read_cycle;
     real     latency;
     bit      matched;
+
+    // First read, seen at the SRAMs where reads are counted
+    read_start = stream_start - 3 * dsp_period;
+    if (reads_counted) begin
+      if (first_read_time.size() == 0) begin
+        $display("ERROR %0t: stream block %0d without a first SRAM read", $realtime, received);
+        errors++;
+      end else begin
+        read_start = first_read_time.pop_front();
+        read_cycle = first_read_cycle.pop_front();
+        if ((stream_start - read_start) / dsp_period < 2.9 || (stream_start - read_start) / dsp_period > 3.1) begin
+          $display("ERROR %0t: first pair into the FFT %0.2f cycles after the first read, not 3", $realtime,
+                   (stream_start - read_start) / dsp_period);
+          errors++;
+        end
+
+        // Blocks back to back once the always-valid source has filled the slots
+        if (steady_reads && received >= 8) begin
+          steady_blocks++;
+          if (read_cycle - previous_read_cycle > steady_longest) begin
+            steady_longest = read_cycle - previous_read_cycle;
+          end
+          if (read_cycle - previous_read_cycle != 32) begin
+            steady_late++;
+            if (steady_late <= 5) begin
+              $display("ERROR %0t: block %0d read %0d cycles after the block before, not 32", $realtime, received,
+                       read_cycle - previous_read_cycle);
+            end
+            errors++;
+          end
+        end
+        previous_read_cycle = read_cycle;
+      end
+    end
+
     matched = 1'b0;
     while (expected_data.size() > 0 && !matched) begin
       if (expected_data[0] == stream_data) begin
@@ -429,9 +534,7 @@ module in_buffer_tb;
       return;
     end
 
-    // First read three dsp_clk cycles before the FFT takes the first pair
-    read_start = stream_start - 3 * DSP_PERIOD;
-    latency = (read_start - expected_first[0]) / DSP_PERIOD;
+    latency = (read_start - expected_first[0]) / dsp_period;
     if (expected_last[0] < last_event && read_start > last_event + 12.0) begin
       $display("ERROR %0t: block committed before a reset was read after it", $realtime);
       errors++;
@@ -442,13 +545,13 @@ module in_buffer_tb;
       if (latency > worst_back_to_back) begin
         worst_back_to_back = latency;
       end
-      if (latency > 45.0) begin
+      if (latency > admission_limit) begin
         $display("ERROR %0t: first read %0.2f cycles after the first beat", $realtime, latency);
         errors++;
       end
-    end else if (read_start > expected_first[0] + 45.0 * DSP_PERIOD && read_start > expected_last[0] + 4.0 * DSP_PERIOD) begin
+    end else if (read_start > expected_first[0] + admission_limit * dsp_period && read_start > expected_last[0] + 4.0 * dsp_period) begin
       $display("ERROR %0t: first read %0.2f cycles after the first beat and %0.2f after the last", $realtime,
-               latency, (read_start - expected_last[0]) / DSP_PERIOD);
+               latency, (read_start - expected_last[0]) / dsp_period);
       errors++;
     end
     if (latency > worst_any) begin
@@ -548,16 +651,30 @@ module in_buffer_tb;
       $display("ERROR: %0d frame errors reported, expected %0d", reported_frame_errors, expected_frame_errors);
       errors++;
     end
+    if (reads_counted && (first_read_time.size() != 0 || reads != 32 * received)) begin
+      $display("ERROR: %0d SRAM reads for %0d blocks out", reads, received);
+      errors++;
+    end
+    if (steady_reads && steady_blocks < blocks / 2) begin
+      $display("ERROR: only %0d blocks in the steady part", steady_blocks);
+      errors++;
+    end
     if (received == 0 || received + dropped != committed) begin
       $display("ERROR: %0d blocks committed, %0d came out and %0d were lost", committed, received, dropped);
       errors++;
     end
-    rate = (window_blocks > 0) ? 48.0 * window_blocks / ((window_end - window_start) / DSP_PERIOD) : 0.0;
-    $display("in_buffer: mode %s phase %0d ps, %0d blocks out, %0d lost to %0d resets, %0d frame errors",
-             mode, phase_ps, received, dropped, resets, reported_frame_errors);
+    rate = (window_blocks > 0) ? 48.0 * window_blocks / ((window_end - window_start) / dsp_period) : 0.0;
+    $display("in_buffer: mode %s dsp_clk %0.3f ps in_clk %0.3f ps ratio %0.5f phase %0.0f ps", mode, dsp_period_ps,
+             in_period_ps, in_period_ps / dsp_period_ps, phase_ps);
+    $display("in_buffer: %0d blocks out, %0d lost to %0d resets, %0d frame errors, %0d stalls inside a block",
+             received, dropped, resets, reported_frame_errors, stalls);
     $display("in_buffer: first beat to first read worst %0.2f cycles (back to back), %0.2f (any)",
              worst_back_to_back, worst_any);
     $display("in_buffer: %0.4f samples per dsp_clk cycle", rate);
+    if (steady_reads) begin
+      $display("in_buffer: %0d of %0d steady blocks read back to back, longest start to start %0d cycles",
+               steady_blocks - steady_late, steady_blocks, steady_longest);
+    end
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
@@ -567,7 +684,8 @@ module in_buffer_tb;
   end
 
   initial begin
-    #400us;
+    wait (dsp_period > 0.0);
+    #((100 + blocks) * 1us);
     $display("UNIT FAIL: watchdog");
     $finish;
   end

@@ -74,25 +74,52 @@ verilate in_buffer_tb in_buffer_tb rtl/rxeq_sync.sv "${buffer[@]}"
 verilate in_buffer_jitter_tb in_buffer_tb tests/unit/io/rxeq_sync_jitter.sv "${buffer[@]}"
 icarus occ_icarus "${occ[@]}"
 icarus sram_icarus "${sram[@]}"
-icarus in_buffer_icarus rtl/rxeq_sync.sv "${buffer[@]}"
+# Icarus cannot build the concurrent assertion reader_state_one_bit in rxeq_in_reader, so it skips it
+# and only the Verilator runs check that assertion.
+icarus in_buffer_icarus -gsupported-assertions rtl/rxeq_sync.sv "${buffer[@]}"
 
 for seed in 1 2 3; do
   run occ_tb +seed=$seed +period_ps=941
+  run occ_tb +seed=$seed +period_ps=904
   run occ_tb +seed=$seed +period_ps=1600
 done
 run sram_tb +seed=1
-for mode in workload periodic full burst errors error_storm in_reset dsp_reset both_resets fast_clock; do
-  for seed in 1 2 3; do
-    run in_buffer_tb +mode=$mode +seed=$seed
-    run in_buffer_jitter_tb +mode=$mode +seed=$seed
+
+# dsp_clk at the mission's grade and at the fast grade
+mission=941.176
+fast=903.529
+for period in $mission $fast; do
+  for mode in workload periodic full burst errors error_storm in_reset dsp_reset both_resets fast_clock; do
+    for seed in 1 2 3; do
+      run in_buffer_tb +mode=$mode +seed=$seed +dsp_period_ps=$period
+      run in_buffer_jitter_tb +mode=$mode +seed=$seed +dsp_period_ps=$period
+    done
+  done
+done
+
+# Always-valid source over the clock ratio range, beyond the two grades' own full runs (1.7 and
+# 1.7708). The writer's backlog model drains a nominal 1.7 dsp_clk cycles per in_clk cycle, so with
+# in_clk 60 ppm fast (ratio 1.6999) it runs ahead of the reader by about 0.002 cycles a block until
+# the re-alignment pulls it back. The runs there take 3,000 blocks, so that such growth shows. The
+# specification's range ends at 1.84; at 1.85 a synchronizer that resolves late already makes the
+# reader wait a cycle now and then.
+for seed in 1 2 3; do
+  for bench in in_buffer_tb in_buffer_jitter_tb; do
+    run $bench +mode=full +seed=$seed +dsp_period_ps=$mission +drift_ppm=-60 +blocks=3000
+    run $bench +mode=full +seed=$seed +dsp_period_ps=$fast +drift_ppm=-60
+    for ratio in 1.80 1.84; do
+      run $bench +mode=full +seed=$seed +dsp_period_ps=$(awk -v ratio=$ratio 'BEGIN { printf "%.3f", 1600 / ratio }')
+    done
   done
 done
 
 run occ_icarus +seed=1 +period_ps=941
 run occ_icarus +seed=2 +period_ps=1600
 run sram_icarus +seed=2
-for mode in workload in_reset dsp_reset both_resets error_storm; do
-  run in_buffer_icarus +mode=$mode +seed=4
+for period in $mission $fast; do
+  for mode in workload full in_reset dsp_reset both_resets error_storm; do
+    run in_buffer_icarus +mode=$mode +seed=4 +dsp_period_ps=$period
+  done
 done
 
 echo "io: $passed passed, $failed failed"

@@ -1,156 +1,59 @@
 # rxeq_slice
 
-`rxeq_slice` is the SSB direct-detection receive equalizer slice of a metro PAM4 DSP. Each of
-32 slices takes every 32nd overlap-save block of 64 reconstructed field samples (16 of them
-overlap), removes chromatic dispersion with a 64-point FFT, a per-bin complex filter and an IFFT,
-and equalizes the in-phase part with a 7-tap T/2 FFE and a 2-tap feedback equalizer with modulo
-wrap for Tomlinson-Harashima precoding, both LMS-adapted. It sends one PAM4 decision with a 6-bit
-reliability per dsp_clk cycle, 24 of every 32 cycles, for 25.5 GBd across the 32 slices. AXI4-Lite
-reaches the coefficient banks, taps, counters and a 1,024-sample snapshot. The block is built on
-ASAP7 for 1062.5 MHz at SS with nine SRAMs and two on-chip clock controllers, in functional, scan
-shift and at-speed capture modes.
+`rxeq_slice` is the SSB direct-detection receive equalizer slice of a metro PAM4 DSP. Each of 32
+slices takes every 32nd overlap-save block of 64 reconstructed field samples, removes chromatic
+dispersion with a 64-point FFT, a per-bin complex filter and an IFFT, and equalizes the in-phase
+part with a 7-tap T/2 FFE and a 2-tap feedback equalizer with modulo wrap, both LMS-adapted. It
+sends one PAM4 decision per dsp_clk cycle, 24 of every 32 cycles. AXI4-Lite reaches the
+coefficient banks, taps, counters and a 1,024-sample snapshot, and two on-chip clock controllers
+serve at-speed capture. The block is built on ASAP7 with nine SRAMs, and one layout serves two
+grades: the mission's (dsp_clk 1062.5 MHz, 25.5 GBd over 32 slices) and the fast grade
+(1106.771 MHz, 26.5625 GBd), each signed off in func, shift and capture modes.
 
-![routed layout, cells coloured by unit](runs/pictures/routed.png)
+![layout](runs/pictures/routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), the plan's review in
-[doc/design_review.rst](doc/design_review.rst) and the notes for chip integration in
-[doc/integration.rst](doc/integration.rst). Runs and their records are in [runs/](runs/).
+in [doc/interface.rst](doc/interface.rst), the review in [doc/design_review.rst](doc/design_review.rst),
+the notes for chip integration in [doc/integration.rst](doc/integration.rst) and the records of
+releases 1.0 and 1.1 in [doc/releases.md](doc/releases.md). Runs and their records are in
+[runs/](runs/).
+
+## Targets
+
+Both configurations judge the same database: `signoff/rxeq_slice.toml` (the mission's grade) and
+`signoff/rxeq_slice_fast.toml` (`rxeq_slice-fast`). The figures below are release 2.0's where a run
+of release 2.0 is named, and otherwise not yet measured.
+
+| target | mission's grade | fast grade | measured | run |
+|---|---|---|---|---|
+| dsp_clk, cfg_clk | 941.176, 1882.353 ps | 903.529, 1807.058 ps | | |
+| throughput (bench_samples_per_cycle) | at least 1.5 | at least 1.5 | 1.5000 (mission); 1.4391 at the fast grade, the bench's source rate | adm_bench |
+| latency, first beat to last decision | at most 208 cycles | at most 208 cycles | 187 (mission), 186.9 (fast) | adm_bench |
+| setup slack, func and capture, SS | not negative | not negative | not yet measured | |
+| hold slack, every mode, FF | not negative, aim +3 ps | not negative, aim +3 ps | not yet measured | |
+| clock insertion and skew per domain | 350 ps, 80 ps | 350 ps, 80 ps | not yet measured | |
+| static IR drop per rail | 3% | 3% (macros 1.57 and 2.61 mW) | not yet measured | |
+| SLVT share | at most 32% | at most 32% | not yet measured | |
+| scan chains | 24 within 10% | 24 within 10% | not yet measured | |
+| die, pins, supply straps | release 1.1's (193.968 x 121.230 um) | the same | not yet measured | |
 
 ## Status
 
-**Release 1.0** is commit 4de7d9e, signed off (runs release_signoff and release_1.0). Two builds of
-one commit did not give the same database, because the scan stitch step deleted its spare ties in
-address order (run rebuild_determinism). That is fixed: at a fixed thread count (10, the
-Makefile's default) a clean checkout now gives the same databases byte for byte from synthesis to
-the final one, except the global route's, which differs by a few bytes of size and gives the same
-detailed route (run clean_rebuild). Release 1.0's own database can no longer be rebuilt. The database that `make finish eco` builds now passes sign-off and every
-one of the project's own checks (run rebuild_signoff), and the table below comes from that run.
+Release 2.0 is in progress on top of release 1.1 (commit a22a46a). Done: release 1.1's
+block-aligned CONTROL is folded into rtl/ and tb/, and tb/ is the locked bench; the ECO flow of
+release 1.1 is retired from main. Both configurations, one set of mode SDCs whose periods come from
+the grade, the reference DEF of release 1.1's outline and pins, the LEF pin comparison, spare cells
+and the RTL changes that the what-if timing asked for are in (runs whatif_fast and adm_bench). The
+first layout at the fast grade is running. signoff/pending lists what is open, with its reason.
 
-**Release 1.1**, block-aligned CONTROL as a functional ECO on that database, is built by make from
-the scripts of commit 892da38 and signed off (run control_release, whose records follow that
-commit): `signoff run signoff/rxeq_slice_control.toml --record` gave
-SIGNOFF PASS, and the `--release` run after it SIGNOFF PASS (31 checks, the record's figures
-repeated). A clean checkout rebuilt release 1.0's
-database and the ECO's database byte for byte, and its `make signoff` gave SIGNOFF PASS for both
-configurations with the same figures and passed the project's own checks (run clean_rebuild;
-release 1.0 was built there by `make finish eco` at the commit before, and `make signoff` ran after
-the pull of the route rule, so the clean build was two make invocations, not one).
+Open:
 
-- The RTL change is a patch (eco/control.patch) that `make control-src` applies to a copy in
-  build/eco/src. The specification's LMS equations, the interface and the reference model take
-  CONTROL per block, and the patched bench checks it with CONTROL writes in back-to-back traffic,
-  writes before and at a block's entry, a dsp reset with a change pending and review finding E1.
-  `make test-control` passes lock, design, bench (12 runs), coverage (99.78% of lines, 99.31% of
-  branches) and mutants (30 of 30, 20 of 20), and sign-off's faults check plants the 27 faults of
-  tests/faults/ in the new RTL lines, each of which fails the bench (27 of 27), run control_bench.
-- The ECO script (eco/control_edit.tcl) adds 17 flops and 36 gates to the 1.0 routed database by
-  query, with the patched RTL's register names, on the leaf clock nets and chains of the flops
-  beside them, with every 1.0 cell locked, and removes five inverters of u_regs that the change
-  leaves without load.
-- The route (eco/control_route.tcl) holds every other net as special wires that the router
-  cannot change and routes only the nets that the change needs: the 107 whose pins changed, 76
-  1.0 nets whose wires lie on the new cells' own metal, and those that its rounds name, where the
-  router's checker in a session of its own (eco/control_route_check.tcl) finds a marker between a
-  rerouted and a held net; after a round that leaves no fewer markers, the held nets within
-  0.25 um of them go too. 296 nets in 13 rounds, and the last check finds no such marker. The
-  repair (eco/control_repair.tcl) swaps 17 flops to their RVT twins, which keep the footprint,
-  for at least 3 ps of hold in every mode. No buffer was added and no 1.0 cell moved.
-- Sign-off of the ECO database: equiv against the synthesis of the patched RTL, frozen against
-  the 1.0 database (cells_added 53, cells_removed 5, cells_resized 17, the Vt swaps, cells_moved 0,
-  nets_rerouted 283: 13 of the 296 routed nets came back with their 1.0 wires), routing and every
-  other check in func, shift and capture pass. Setup
-  +20.4 ps at SS in func and capture (1.0 rebuilt: +21.2), hold +3.5 ps at FF in shift (1.0
-  rebuilt: +0.6).
-- The hand-off views in build/views/ come from the ECO database (`make views`), and each reads
-  back.
-
-The figures of the table below are release 1.0's (run rebuild_signoff) unless a row names
-control_bench or control_release.
-
-Known limits:
-
-- The ECO's route routes 296 nets, not only the 107 whose pins changed, which the plan's rule
-  (review finding E2) asked for: 76 1.0 nets lie on the new scan flops' own metal, and the others
-  are those that the router's checker pairs with a rerouted net once the held wires are back, or
-  that lie within 0.25 um of such a marker after a round that left no fewer (run
-  control_release). The router keeps minimum spacing from held wires but not M2's and M3's corner
-  spacing, so the stage rests on that check and on its rounds; it is not a general fix, and
-  another change could need more rounds than the twenty that make allows.
-- The repair's own timing reads the clock gates' SE pins as 0, since OpenSTA passes no clock edge
-  through a gate whose SE is held at 1 (shift). Sign-off times those registers itself. The
-  thinnest hold margin of release 1.1 is +3.5 ps in shift at FF, from the input port cfg_wdata[10]
-  to u_axi_slave/request_data[10], which no Vt swap reaches (it rests on the input's minimum
-  delay in the port budget).
-- CI takes 24 to 30 minutes (the last landed run took 24, a rehearsal on a loaded machine 31),
-  above the 20 minutes it aims at, because the benches of the two configurations run one after
-  the other. Side by side, their mutant checks stopped once in the sign-off command.
-- The global route's database differs between builds by a few bytes of its size (8 in run
-  clean_rebuild, 20 in run rebuild_determinism), without any effect on the detailed route or later
-  stages. The views' scan chain description names the build folder in its header, and the written
-  SDCs list the SRAM view's two derate lines in another order from build to build.
-- The SRAMs' power (53.9 of 99.7 mW) and so the IR drop are estimates, resting on the kit's
-  typical-only SRAM views and the specification's per-macro figures.
-- The routed cfg registers arrive 28.6 ps after dsp_clk's mean at SS (15 ps before), since the cfg
-  root's delay buffers are chosen on the tree stage's estimate.
-- The Liberty models' clock arcs start at the pin, and the insertion table of the integration
-  notes at a BUFx4 driving it, 16.5 ps apart on dsp_clk at SS (run liberty_clock_arcs). The chip
-  team uses the arcs.
-- The handshake rule of the input buffer's crossing (one bit at a time) is an assertion in the
-  1.1 RTL only, since the 1.0 RTL is locked. The stepped-reset check of the bench covers one dsp
-  reset in scan mode only.
-- tests/scan/prepare_netlist.sh cannot read Yosys's own netlist (its two-space layout), so the scan
-  simulation reads the database's netlist.
-- Release 1.0's ECO stage (flow/eco.tcl) reads func mode only, and its hold-buffer path has not
-  been shown to route clean (eco_buffer_trial). Release 1.0 needed no change from it.
-
-### RTL freeze
-
-The RTL is frozen as of commit 3d76268. The one change since, the reset of the reader's
-acknowledge (commit e8fc71a), was asked for by the failing four-state run of the routed netlist in
-eco_signoff. A later RTL change needs a reason from a report, a review or a failing test, named in
-its commit.
-
-At 54% utilization of the L core, the frozen netlist (10,200.9 um2 of cells, scan flops, taps and
-macros at the floorplan) gives a die bounding box of **193.968 x 121.230 um, 23,514.7 um2**, which
-the specification now holds as a goal (at most 23,515 um2). The L die within it is 20,215.9 um2
-(notch 67.878 x 48.600 um) and the L core 18,880 um2. The flow uses this outline
-(`DIE_HEIGHT = 121.23` in flow/config.mk).
-
-## Targets and results
-
-Release 1.0's database as `make` builds it now (run rebuild_signoff), and release 1.1's in the
-last rows (runs control_bench and control_release).
-
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput (bench_samples_per_cycle) | at least 1.5 | 1.5000 | rebuild_signoff |
-| latency, first beat to last decision (bench_block_latency_cycles) | at most 208 | 187 | rebuild_signoff |
-| bench runs, on the RTL and on both netlists (gatesim) | all pass | all pass | rebuild_signoff |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | rebuild_signoff |
-| coverage | 90% of lines and branches | 99.77% of lines, 99.29% of branches | rebuild_signoff |
-| cells (planned 50,000, ceiling 150,000 by the locked 100,000) | | 64,750 synthesized, 68,468 core cells routed | rebuild_signoff |
-| setup slack, func and capture, SS | not negative | +21.2 ps | rebuild_signoff |
-| hold slack, all modes and corners | not negative | +0.6 ps (shift, FF) | rebuild_signoff |
-| die | at most 23,515 um2 | 193.968 x 121.230 um, 23,514.7 um2 | rebuild_signoff |
-| utilization over the L core | 54% at freeze | 56.6% routed | rebuild_signoff |
-| clock insertion, dsp_clk / in_clk / cfg_clk (SS) | at most 350 ps | 299.7 / 201.1 / 304.2 ps | rebuild_signoff |
-| clock skew per domain (SS) | at most 80 ps | 51.4 / 24.0 / 11.0 ps | rebuild_signoff |
-| scan chains | 24, within 10% | 24 of 319 to 320, 4 lock-up latches | rebuild_signoff |
-| SLVT share | at most 32% | 21.4% of cells, 21.2% of cell area | rebuild_signoff |
-| detailed routing, DRC, LVS | no violation | 0, 0, pass | rebuild_signoff |
-| power, workload at TT | | 99.7 mW (macros an estimate) | rebuild_signoff |
-| static IR drop | at most 3% | 1.67% (11.7 mV, VSS) | rebuild_signoff |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | rebuild_signoff |
-| release 1.1 bench, 12 runs | all pass | all pass | control_bench |
-| release 1.1 coverage | at least release 1.0's | 99.78% of lines, 99.31% of branches | control_bench |
-| release 1.1 mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | control_bench |
-| release 1.1 setup slack, func and capture, SS | not negative | +20.4 ps | control_release |
-| release 1.1 hold slack, all modes and corners | not negative, aim 3 ps | +3.5 ps (shift, FF, input cfg_wdata[10]) | control_release |
-| release 1.1 ECO goals | cells_moved 0, cells_added 53, cells_removed 5, nets_rerouted 296 | 0, 53, 5, 283 (17 cells resized by the Vt swaps) | control_release |
-| release 1.1 routing, LVS, DRC | no violation | pass, pass, pass | control_release |
-| release 1.1 power, IR drop | IR at most 3% | 99.8 mW (macros an estimate), IR drop 1.67% (11.7 mV, VSS) | control_release |
-| release 1.1 sign-off verdict | SIGNOFF PASS, and the `--release` run | SIGNOFF PASS (30 checks), `--release` SIGNOFF PASS (31) | control_release |
+- The locked bench's source sends 17 beats every 20 in_clk cycles at both grades, so at the fast
+  grade its workload runs measure 1.4391 samples per cycle, the source's own rate, and cannot show
+  1.5. Those runs and the fast configuration's bench figures are on the pending list. The input
+  buffer's unit bench shows 1.5000 with an always-valid source at the fast grade's clock ratio.
+- Layout, closure, sign-off of either configuration on a 2.0 database, the hand-off views of 2.0
+  and the clean rebuild have not been run.
 
 ## Building and testing
 
@@ -158,31 +61,31 @@ The project needs the machine's tools on PATH: `signoff` (the sign-off command, 
 OpenROAD with OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with
 NumPy, and OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform. Only the ASAP7 kit is
 used, and no kit file is copied into the repository. `build/` holds every result and is not
-committed.
+committed. The flow runs at 10 threads unless `FLOW_CORES` says otherwise, since runs repeat
+exactly only at a fixed thread count, and at the fast grade (`GRADE=fast`).
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, run by CI: sign-off's lock, design, bench, coverage and mutants checks of both configurations, one after the other, beside the flow through global placement, then `signoff run --early` on the placed database and the floorplan and scan check |
-| `make signoff` | from a clean checkout, the 1.0 flow to GDS with its ECO stage, the release 1.1 ECO on that database, the hand-off views of the ECO database, then `signoff run --record` of both configurations and the project's own checks on the ECO database. The release run is `signoff run signoff/rxeq_slice_control.toml --release` after it. A dry run (`make -n signoff`) runs nothing |
-| `make` | the cases, the flow to GDS, the ECO and the hand-off views in build/views/ |
-| `make finish`, `make eco` | release 1.0's routed database, and its ECO stage (flow/eco.tcl) |
-| `make control-src`, `make control-synth` | the patched copy of the RTL and bench in build/eco/src, and its synthesis, the reference for equivalence |
-| `make control-edit`, `make control-route`, `make control` | release 1.1's ECO on the 1.0 database: edit and placement, route (every other net held), then Vt repair, final report and GDS |
-| `make control-timing` | slack of the ECO's routed database in func, shift and capture at SS and FF |
-| `make control-picture` | the picture of the ECO for its run record: the added cells and the wires of the rerouted nets |
-| `make views` | the hand-off views of the routed block, each read back: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC per mode and the scan chain description |
-| `make own-checks` | the project's own checks on the ECO database (table below) |
-| `make test`, `make test-control` | `signoff run --only lock,design,bench,coverage,mutants` of release 1.0's and release 1.1's configuration |
+| `make check` | the test command, run by CI: sign-off's lock, design, bench, coverage and mutants checks of the mission's configuration, the bench of the fast configuration, and beside them the flow through placement, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make signoff` | from a clean checkout, the flow to GDS with its ECO stage, the hand-off views, `signoff run --record` of both configurations and the project's own checks |
+| `make` | the cases, the flow to GDS, the ECO stage and the hand-off views in build/views/ |
+| `make place`, `make cts`, `make grt`, `make finish` | the flow to placement, clock tree, global route, and to the routed database and GDS |
+| `make eco` | the ECO stage on the routed database (flow/eco.tcl) |
+| `make views` | the hand-off views, each read back: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC per mode for each grade and the scan chain description |
+| `make own-checks` | the project's own checks on the final database (table below) |
+| `make test`, `make test-fast` | the function checks of the mission's configuration, and the bench at the fast grade |
 | `make cases` | regenerates tests/cases/ from the reference model |
-| `make place` | the flow through placement (ORFS with the hooks in flow/) |
-| `make cts_trial` | a trial clock tree on the placed design and the insertion and skew report |
 | `make unit` | the units' own benches under tests/unit/ |
-| `make checks` | the OCC netlist simulation and the four-state simulation on their default inputs |
-
-The flow runs at 10 threads unless `FLOW_CORES` says otherwise, since runs repeat exactly only at a
-fixed thread count.
 
 The test command is `make check`.
+
+### Earlier releases
+
+Release 1.0 is commit 4de7d9e and release 1.1 commit a22a46a. Each is rebuilt from a clean checkout
+of its commit with that commit's own README: `make signoff` at a22a46a builds release 1.0's
+database, its ECO stage and release 1.1's ECO on it, and signs off both. `make finish eco` at
+4de7d9e builds release 1.0 alone. Both need the locked limits of their time, which those commits
+hold.
 
 ## What the project checks itself
 
@@ -192,20 +95,17 @@ and each was seen to fail once on a bad input.
 
 | script | checks |
 |---|---|
-| scripts/check_floorplan.tcl | utilization over the L core, keep-outs, pin sides, macro places and orientation, routing layers, scan flops and clock gates on scan_en, chains once stitched, supplies |
-| scripts/check_layout.tcl | on the routed database: utilization over the L core, SLVT share (at most 32%), 24 chains within 10%, and no non-scan flop outside the OCCs and reset synchronizers |
+| scripts/check_floorplan.tcl | utilization over the L core, keep-outs, pin sides, macro places and orientation, routing layers, scan flops and clock gates on scan_en, chains once stitched, supplies, spare cells |
+| scripts/check_layout.tcl | on the routed database: utilization over the L core, SLVT share (at most 32%), 24 chains within 10%, and no non-scan flop outside the OCCs, reset synchronizers and spare cells |
 | scripts/check_chains.tcl | 24 chains within 10%, lock-up latches at domain changes, no chain ending on a synchronizer's first stage |
 | scripts/clock_insertion.tcl | insertion from each clock port through its OCC and skew per domain (350 ps and 80 ps), on the routed database with its SPEF |
 | scripts/clock_balance.tcl | insertion min, mean and max per domain at SS and at FF, and the cfg to dsp slacks, for balancing the chip's tree |
-| scripts/capture_timing.tcl | capture-mode timing of every dsp_clk and in_clk path against the functional period, at SS and FF with the SPEF |
+| scripts/capture_timing.tcl | capture-mode timing of every dsp_clk and in_clk path against the fast grade's period, at SS and FF with the SPEF |
 | scripts/scan_shift_sim.sh | a shift through every chain of the routed netlist |
-| scripts/occ_sim.sh | the OCC zero-delay simulation on the routed netlist's OCCs (exact pulse counts, none while scan_en is high, no partial pulse, entering and leaving test mode) |
+| scripts/occ_sim.sh | the OCC zero-delay simulation on the routed netlist's OCCs |
 | scripts/xcheck_sim.sh | a four-state Icarus run with no unknown control output after each reset, on the RTL and on the routed netlist |
+| scripts/lef_pins.py | every pin shape of the LEF abstract, the M9 supply straps included, against release 1.1's (signoff/rxeq_slice_release_1.1.def), since sign-off's frozen check compares the signal pins only |
 
-All of them pass on the routed design of rebuild_signoff and on the ECO database (runs
-control_release and clean_rebuild). The scan and OCC simulations are
-zero-delay, so the lock-up latches' timing and shift hold rest on sign-off's shift mode. The
-four-state run judges control outputs only, and the netlist's decisions and AXI responses are
-unknown in 168 samples while idle.
-
-signoff/pending is empty: no check is held open.
+The input buffer's unit bench (tests/unit/io) runs the clock-ratio range of the admission model at
+both grades. Icarus does not check the RTL's assertions, so the crossing's one-bit-at-a-time
+assertion is checked in the Verilator runs only.
