@@ -240,3 +240,12 @@ detailed routing.
      - 
      - 
      - 10,689 (release 1.1)
+   * - `adm_bench <adm_bench.rst>`_
+     - admission re-aligned with the free count (F1): locked bench at both grades, input buffer unit
+       bench over r = 1.6999 to 1.84
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
