@@ -8,6 +8,14 @@ reassembly block on its east edge, and is configured over AXI4-Lite on cfg_clk f
 its northeast corner. These notes give what the chip team needs to place, clock, reset, test and
 power it.
 
+Release 2.0 is a new layout of release 1.1's function that serves two grades from one database:
+the mission's (dsp_clk 1062.5 MHz) and the fast grade (1106.771 MHz). It is a drop-in for release
+1.1: the outline, the ports, the pin shapes and order and the M8 and M9 straps, which are the
+supply pins, stay as they are, and sign-off compares them with release 1.1's. Until release 2.0 is
+signed off, the figures below are release 1.1's and release 1.0's as their runs name them. Release
+2.0 also carries spare cells for metal-only changes (about 1% of the cell area, named ``spare_*``),
+whose places will be listed here from its final database.
+
 The block is signed off as release 1.0. Runs release_signoff and release_1.0 (``signoff run
 --release``) gave SIGNOFF PASS on the routed database that run closure_signoff built from a clean
 checkout, with its ECO stage and hand-off views. The figures here are those of closure_signoff:
