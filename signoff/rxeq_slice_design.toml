@@ -67,6 +67,19 @@ from = ["u_axi_slave.read_address", "u_axi_slave.write_address", "u_axi_slave.re
 modes = ["capture"]
 reason = "in capture the cfg domain runs on scan_clk, and the tester pulses either the OCC clocks or scan_clk in a capture cycle, never both"
 
+# Rate and latency with a source that is always valid, at both grades. The
+# locked bench's source sends 17 beats in 20 in_clk cycles, under the fast
+# grade's rate. At -60 ppm the mission run needs about 500 blocks before a
+# writer that is never re-aligned passes 208 cycles, hence 600.
+[[extra_bench]]
+top = "rxeq_rate_tb"
+files = ["tb/models/*.v", "tests/bench/rxeq_rate_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+period_ns=0.903529 +seed=1",
+            "+period_ns=0.941176 +seed=2",
+            "+period_ns=0.941176 +drift_ppm=-60 +blocks=600 +seed=3",
+            "+period_ns=0.903529 +drift_ppm=-60 +seed=4"]
+
 [power]
 workload = "test=workload"
 from_ns = "steady_start_ns"
