@@ -71,6 +71,9 @@ export HOLD_SLACK_MARGIN ?= 10
 # Repair holds slews 20% inside Liberty's 320 ps. The trial route's scan_en
 # branches came out at 317 ps at SS, which sign-off read as 342 ps at FF.
 export SLEW_MARGIN    ?= 20
+
+# The scan_en tree's leaves at most 80 pins (flow/resize.tcl)
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
 export SKIP_REPORT_METRICS ?= 1
 
 # Clock tree

@@ -37,10 +37,10 @@ reason = "no writable field lies above bit 26 (the coefficient word's imaginary 
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_in_buffer.u_reader.ack", "u_in_buffer.u_reader.cycle_count_gray", "u_in_buffer.u_reader.free_count_gray",
+from = ["u_in_buffer.u_reader.ack", "u_in_buffer.u_reader.free_count_gray",
         "u_in_buffer.u_reader.restart", "u_in_buffer.u_writer.block_count_gray", "u_in_buffer.u_writer.clear_request",
         "u_in_buffer.u_writer.error_count_gray"]
-reason = "the input buffer's Gray slot counts, the reader's Gray cycle count and the clear handshake pass between in_clk and dsp_clk through two-flop synchronizers"
+reason = "the input buffer's Gray slot counts, the reader's state and the clear handshake pass between in_clk and dsp_clk through two-flop synchronizers"
 
 [[crossing]]
 scheme = "reset"
