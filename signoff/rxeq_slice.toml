@@ -27,3 +27,9 @@ vars = { GRADE = "mission" }
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 vars = { GRADE = "mission" }
+
+# Power over the workload run's steady traffic
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

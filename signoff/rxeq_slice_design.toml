@@ -74,16 +74,11 @@ reason = "in capture the cfg domain runs on scan_clk, and the tester pulses eith
 [[extra_bench]]
 top = "rxeq_rate_tb"
 files = ["tb/models/*.v", "tests/bench/rxeq_rate_tb.sv"]
-timescale = "1ns/1ps"
+timescale = "1ns/1fs"
 plusargs = ["+period_ns=0.903529 +seed=1",
             "+period_ns=0.941176 +seed=2",
             "+period_ns=0.941176 +drift_ppm=-60 +blocks=600 +seed=3",
             "+period_ns=0.903529 +drift_ppm=-60 +seed=4"]
-
-[power]
-workload = "test=workload"
-from_ns = "steady_start_ns"
-to_ns = "steady_end_ns"
 
 # Each new or changed line of release 1.1's block-aligned CONTROL, broken. A reset value of a
 # per-block copy has no fault here: every copy is loaded as its block enters, before any update

@@ -28,3 +28,10 @@ vars = { GRADE = "fast" }
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 vars = { GRADE = "fast" }
+
+# Power over the workload run's steady traffic, at the fast grade's period. The run fails on the
+# locked bench's source rate (signoff/pending), and power takes activity only from a passing run.
+[power]
+workload = "test=workload,period_ns=0.903529"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
