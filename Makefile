@@ -12,7 +12,7 @@ FLOW_CORES ?= 10
 # The flow builds the layout at the fast grade, and the own checks judge it there
 export GRADE ?= fast
 
-.PHONY: all cases check test test-fast early signoff own-checks unit checks clean
+.PHONY: all cases check test test-fast early signoff own-checks unit checks clean spare-places
 
 all: cases finish eco views
 
@@ -64,6 +64,10 @@ unit:
 checks:
 	bash scripts/occ_sim.sh $(FINAL_NETLIST)
 	bash scripts/xcheck_sim.sh
+
+# The spare cells' places for the integration notes, generated from the final DEF
+spare-places:
+	$(PYTHON) scripts/spare_places.py $(FINAL_RESULTS)/6_final.def doc/spare_cells.rst
 
 clean:
 	rm -rf build/*

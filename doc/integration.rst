@@ -95,10 +95,12 @@ bounding box, and leaves the notch free. The chip routes no signals over the blo
 Clocks
 ------
 
-dsp_clk (1,062.5 MHz) and cfg_clk (531.25 MHz) come from the chip PLL, cfg_clk as its divide-by-two.
-in_clk (625 MHz) comes from the field-reconstruction block with the input stream and is
-asynchronous to both. scan_clk (100 MHz) comes from the tester. The PLL and in_clk must run in
-every mode and during reset.
+dsp_clk and cfg_clk come from the chip PLL, cfg_clk as its divide-by-two: 1,062.5 and 531.25 MHz
+at the mission's grade (941.176 and 1,882.353 ps), 1,106.771 and 553.385 MHz at the fast grade
+(903.529 and 1,807.059 ps). in_clk (625 MHz at both grades) comes from the field-reconstruction
+block with the input stream and is asynchronous to both. scan_clk (100 MHz) comes from the tester.
+The PLL and in_clk must run in every mode and during reset. One database serves both grades; the
+chip bins each copy by the grade it meets.
 
 The AXI slave and the register file are timed as one synchronous 2:1 system from the cfg_clk and
 dsp_clk pins, so the two must arrive at the block edge-aligned, with their rising edges together.
@@ -247,22 +249,23 @@ their domain's reset.
      - dsp_clk
      -
      - 380 ps
-     - 533 ps
+     - 533 ps (mission), 496 ps (fast)
    * - cfg_* (func)
      - cfg_clk
      - 940 ps
      - 940 ps
-     - 886 ps each way
+     - 886 ps (mission), 813 ps (fast) each way
    * - Other ports, every mode
      - Their clock
      - 30% of period
      - 30% of period
      - 70% of the period less uncertainty
 
-940 ps in and 940 ps out add to 1,880 ps, more than the 1,826 ps that a cfg_clk period leaves after
+The budgets keep their absolute values at both grades. 940 ps in and 940 ps out add to 1,880 ps,
+more than the 1,826 ps (mission) or 1,753 ps (fast) that a cfg_clk period leaves after
 uncertainty, so no AXI output depends combinationally on an AXI input. In func and capture, scan_in
 and scan_out are timed against the clock of their chain's head or tail. The resets and the
-scan_pulses ports are asynchronous or static and are bounded by 940 ps without a hold check.
+scan_pulses ports are asynchronous or static and are bounded by 900 ps without a hold check, at both grades.
 
 Resets
 ------

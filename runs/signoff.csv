@@ -35,3 +35,16 @@ rxeq_slice-control,setup_slack_ns,0.020383
 rxeq_slice-control,synth_cells,64483
 rxeq_slice-control,timed_endpoints,48006
 rxeq_slice-control,wire_length_um,265705
+rxeq_slice-fast,bench_cycles,6289
+rxeq_slice-fast,cell_area_um2,9446.63
+rxeq_slice-fast,core_area_um2,22171.7
+rxeq_slice-fast,die_area_um2,23514.7
+rxeq_slice-fast,excepted_endpoints,3112
+rxeq_slice-fast,exceptions,19
+rxeq_slice-fast,hold_slack_ns,0.003066
+rxeq_slice-fast,max_delays_ns,0.9
+rxeq_slice-fast,period_ns,0.903529
+rxeq_slice-fast,setup_slack_ns,0.02119
+rxeq_slice-fast,synth_cells,64036
+rxeq_slice-fast,timed_endpoints,48465
+rxeq_slice-fast,wire_length_um,267850

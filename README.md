@@ -70,7 +70,8 @@ exactly only at a fixed thread count, and at the fast grade (`GRADE=fast`).
 | `make signoff` | from a clean checkout, the flow to GDS with its ECO stage, the hand-off views, `signoff run --record` of both configurations and the project's own checks |
 | `make` | the cases, the flow to GDS, the ECO stage and the hand-off views in build/views/ |
 | `make place`, `make cts`, `make grt`, `make finish` | the flow to placement, clock tree, global route, and to the routed database and GDS |
-| `make eco` | the ECO stage on the routed database (flow/eco.tcl) |
+| `make eco` | the ECO stage on the routed database (flow/eco.mk with flow/eco_repair.tcl): threshold-voltage swaps only, for the cfg registers' balance, setup at SS and hold at FF |
+| `make spare-places` | regenerates doc/spare_cells.rst, the spare cells' places, from the final DEF |
 | `make views` | the hand-off views, each read back: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC per mode for each grade and the scan chain description |
 | `make own-checks` | the project's own checks on the final database (table below) |
 | `make test`, `make test-fast` | the function checks of the mission's configuration, and the bench at the fast grade |
@@ -104,6 +105,7 @@ and each was seen to fail once on a bad input.
 | scripts/scan_shift_sim.sh | a shift through every chain of the routed netlist |
 | scripts/occ_sim.sh | the OCC zero-delay simulation on the routed netlist's OCCs |
 | scripts/xcheck_sim.sh | a four-state Icarus run with no unknown control output after each reset, on the RTL and on the routed netlist |
+| scripts/spare_places.py | the spare cell groups of the final DEF, each with all its kinds and placed, as a table for the integration notes |
 | scripts/lef_pins.py | every pin shape of the LEF abstract, the M9 supply straps included, against release 1.1's (signoff/rxeq_slice_release_1.1.def), since sign-off's frozen check compares the signal pins only |
 
 The input buffer's unit bench (tests/unit/io) runs the clock-ratio range of the admission model at
