@@ -67,7 +67,7 @@ checks:
 
 # The spare cells' places for the integration notes, generated from the final DEF
 spare-places:
-	$(PYTHON) scripts/spare_places.py $(FINAL_RESULTS)/6_final.def doc/spare_cells.rst
+	$(PYTHON) scripts/spare_places.py $(FINAL_RESULTS)/6_final.def doc/spare_cells.inc
 
 clean:
 	rm -rf build/*

@@ -283,7 +283,10 @@ ECO on the 1.0 routed database. Its review found E1 to E4.
        169). The locked bench: 18 of 18 at the mission's grade with release 1.1's figures (1.5, 187
        cycles); at the fast grade every run passes but the three workload runs, whose source gives
        17 beats in 20 in_clk cycles, 1.4391 samples a cycle, at both grades. Those runs are on the
-       pending list (run adm_bench).
+       pending list (run adm_bench). The rate bench, always valid, at exactly r = 1.7 and 1.7708
+       and with in_clk 60 ppm fast: 1.5000 samples a cycle and at most 196.2 cycles (run
+       rate_bench; at 1 ps it had run at 942 ps, r = 1.6985, and read 199.2, within the
+       specification's 202 for r below 1.7).
    * - F2
      - The locked bench aims CONTROL writes at a block's FFE entry, 14 cycles before its first
        decision and 37 before dec_last, so a register added after the FFE entry makes the block
@@ -292,7 +295,9 @@ ECO on the 1.0 routed database. Its review found E1 to E4.
      - No stage is added after the FFE entry. The two timing changes of release 2.0 keep every
        cycle count: the LMS error is registered in the FFE from the history's read a cycle ahead,
        and synthesis builds Booth multipliers.
-     - ``control`` at both grades: pass (run adm_bench).
+     - ``control`` at both grades: pass (run adm_bench), and on the synthesized and the final
+       netlist of release 2.0 at both grades (gatesim, run release_2.0). The 27 faults of
+       release 1.1's CONTROL each fail the bench (faults, 27 of 27, run release_2.0).
    * - F3
      - The supply pins are the M9 straps at a 10.8 um pitch, which the chip's grid joins. A new
        grid with another M9 pitch moves them while the LEF's signal pins stay.
@@ -304,18 +309,22 @@ ECO on the 1.0 routed database. Its review found E1 to E4.
      - ``frozen`` (ports, pins, pin_order, outline) on release 1.1's database against the DEF:
        pass, and fail on a signal pin moved by 0.14 um. ``frozen`` does not compare the supply
        pins: a strap moved by 1 um still passed. scripts/lef_pins.py: pass on release 1.1's LEF,
-       fail on the moved strap. Not yet run on a release 2.0 layout.
+       fail on the moved strap. On release 2.0's database (run release_2.0): ``frozen`` passes 4
+       of 4 in both configurations, and scripts/lef_pins.py passes on the 2.0 LEF view (262 pins,
+       295 shapes, 35 of them supply straps, equal to the nanometre).
    * - F4
      - The crossing bounds of 940 ps are over the fast period, so in a dsp reset the reader's ack
        and restart, changed on consecutive edges, could arrive out of order.
      - Minor
      - One crossings SDC for both grades with 900 ps bounds (constraints/crossings.sdc), and the
        capture-mode bounds between scan_clk and the fast clocks at 900 ps too.
-     - ``reset_dsp`` at the fast grade: pass (run adm_bench). ``sdc`` and ``constrained`` of
-       rxeq_slice-fast: not yet run on a layout.
+     - ``reset_dsp`` at the fast grade: pass (runs adm_bench and release_2.0). On release 2.0's
+       database, ``sdc`` (35 of 35), ``constrained`` (26 of 26), ``exceptions`` and ``crossings``
+       (9 of 9) pass in both configurations (run release_2.0).
    * - F5
      - 3% of 903.529 ps is 27.106 ps and of 1807.059 ps 54.212 ps, so 27.1 and 54.2 ps are under 3%.
      - Minor
      - constraints/clocks.sdc takes 27.2 and 54.3 ps at the fast grade, rounded up as at the
        mission's grade.
-     - ``sdc`` of rxeq_slice-fast in every mode: not yet run on a layout.
+     - ``sdc`` of rxeq_slice-fast in every mode: pass, 35 of 35, and the views' SDCs of the fast
+       grade give cfg_clk exactly twice dsp_clk's 903.529 ps (run release_2.0).

@@ -11,30 +11,18 @@ power it.
 Release 2.0 is a new layout of release 1.1's function that serves two grades from one database:
 the mission's (dsp_clk 1062.5 MHz) and the fast grade (1106.771 MHz). It is a drop-in for release
 1.1: the outline, the ports, the pin shapes and order and the M8 and M9 straps, which are the
-supply pins, stay as they are, and sign-off compares them with release 1.1's. Until release 2.0 is
-signed off, the figures below are release 1.1's and release 1.0's as their runs name them. Release
-2.0 also carries spare cells for metal-only changes (about 1% of the cell area, named ``spare_*``),
-whose places will be listed here from its final database.
+supply pins, stay as they are, and sign-off and scripts/lef_pins.py compare them with release
+1.1's. The database is run release_2.0's: one ``make signoff`` in a clean checkout built it, its
+ECO stage and its hand-off views, signed it off in both configurations and ran the project's own
+checks on it. rxeq_slice (the mission's grade) gives SIGNOFF PASS; rxeq_slice-fast gives SIGNOFF
+OPEN, every open item being a check that stops on the locked bench's workload runs, whose source
+cannot reach 1.5 samples a cycle at the fast grade (see Known limits). The figures in these notes
+are run release_2.0's unless they name another run; the flow and its ECO stage are described in
+that run's record, and the placement in record fast_placement.
 
-The block is signed off as release 1.0. Runs release_signoff and release_1.0 (``signoff run
---release``) gave SIGNOFF PASS on the routed database that run closure_signoff built from a clean
-checkout, with its ECO stage and hand-off views. The figures here are those of closure_signoff:
-sign-off's on that database, and the project's own checks run on it in the same pass, named beside
-each table. In closure_signoff every check passed, and the verdict failed only because the IR drop
-now met its limit while a pending row still held it open. The row was removed for release_signoff.
-Every figure names the run that made it.
-
-Release 1.1 (CONTROL taken once per block, as a functional ECO on the rebuilt 1.0 database) is
-signed off on the ECO database (run control_release), and its hand-off views come from that
-database (``make views``, read back). The ECO keeps the outline, the pins, the macros, the grid
-and every 1.0 cell in place: it adds 53 cells in free sites of u_ffe, u_dfe and u_regs, removes
-five dead inverters, swaps 17 flops to their RVT twins and reroutes only the nets that the change
-needs (296). The figures in these notes are closure_signoff's unless they name another run; a
-rebuild of release 1.0 no longer gives closure_signoff's own database (run rebuild_determinism),
-and the ECO database's own figures are in run control_release. A clean checkout gives the same
-databases and the same Liberty, LEF and netlist views byte for byte (run clean_rebuild). Take the
-views from one database and its own SPEF, never mixed across builds. The interface specification
-describes release 1.1's CONTROL.
+Release 2.0 carries spare cells for metal-only changes (section Spare cells below). Releases 1.0
+and 1.1 are described in doc/releases.md; take the views of one release from one database and its
+own SPEF, never mixed across builds.
 
 Outline and pins
 ----------------
@@ -45,7 +33,8 @@ inner corner of the notch is at (126.09, 72.63) um from the die's lower-left cor
 abstract draws the outline as that polygon.
 
 Bit 0 of each bus is at its lower or western end. Positions are pin centres in um along the edge
-(LEF abstract of run closure_signoff).
+(LEF abstract of run closure_signoff; release 2.0's LEF has the same pin shapes to the nanometre,
+scripts/lef_pins.py in run release_2.0).
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +76,8 @@ that pitch and offset.
 Layers
 ~~~~~~
 
-Signals are routed on M2 to M7 (in run closure_signoff M2 carries 99.0 mm, M3 105.0 mm, M4 47.0 mm,
-M5 6.8 mm, M6 6.6 mm and M7 0.1 mm, 264.6 mm in all). M1 holds the cells' pins and rails, and M8
+Signals are routed on M2 to M7 (in run release_2.0 M2 carries 98.7 mm, M3 108.3 mm, M4 48.0 mm,
+M5 6.6 mm, M6 6.2 mm and M7 0.1 mm, 267.8 mm in all). M1 holds the cells' pins and rails, and M8
 and M9 the power mesh. The LEF abstract obstructs M1 to M9 over the whole L, which is 86% of the
 bounding box, and leaves the notch free. The chip routes no signals over the block.
 
@@ -106,13 +95,16 @@ The AXI slave and the register file are timed as one synchronous 2:1 system from
 dsp_clk pins, so the two must arrive at the block edge-aligned, with their rising edges together.
 Any skew between the two pins comes straight off the slack of the paths between the domains. The
 table gives that slack, and so the skew the chip may leave between the pins, at the corner where it
-is smallest. At FF dsp_clk may arrive at most 23.9 ps after cfg_clk, and cfg_clk at most 14.3 ps
-after dsp_clk. These slacks already include the block's own offset between the two trees, whose
-cfg registers arrive 28.6 ps after the dsp_clk mean at SS. The coefficient manager must launch and
-capture the AXI ports on cfg_clk (or its phase) at the boundary, not on dsp_clk.
+is smallest. At FF dsp_clk may arrive at most 11.5 ps after cfg_clk (the hold slack of the paths
+that dsp_clk captures), and cfg_clk at most 25.0 ps after dsp_clk. These slacks already include the block's own offset between the two trees: the ECO
+stage balanced the cfg registers on the routed database to 2.8 ps before the dsp_clk mean at SS
+(281.4 against 283.6 ps below; release 1.1 had them 28.6 ps late). The coefficient manager must
+launch and capture the AXI ports on cfg_clk (or its phase) at the boundary, not on dsp_clk. The
+table is at the fast grade; hold does not depend on the period, and setup has more at the
+mission's grade, whose periods are longer.
 
-.. list-table:: Slack between the cfg_clk and dsp_clk domains in func mode, closure_signoff
-   database, scripts/clock_balance.tcl
+.. list-table:: Slack between the cfg_clk and dsp_clk domains in func mode at the fast grade, run
+   release_2.0, scripts/clock_balance.tcl
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -122,15 +114,15 @@ capture the AXI ports on cfg_clk (or its phase) at the boundary, not on dsp_clk.
      - Setup, FF (ps)
      - Hold, FF (ps)
    * - cfg_clk to dsp_clk
-     - 181.7
-     - 57.8
-     - 502.2
-     - 23.9
+     - 213.4
+     - 75.3
+     - 527.9
+     - 11.5
    * - dsp_clk to cfg_clk
-     - 282.2
-     - 57.0
-     - 350.3
-     - 14.3
+     - 227.1
+     - 45.8
+     - 302.8
+     - 25.0
 
 Insertion
 ~~~~~~~~~
@@ -142,10 +134,10 @@ a sink whose own insertion is the mean in the table, because the port budgets be
 mean arrival at the registers. The OCCs' state machines sit ahead of the OCC gate on the
 free-running clock, on one buffer of their own next to the port, and exchange no data with the
 domain, so they are listed apart and not balanced. The specification's limits are 350 ps of
-insertion at SS and 80 ps of skew per domain. Every domain meets both, with at most 304.3 ps of
-insertion (cfg_clk) and 51.2 ps of skew (dsp_clk).
+insertion at SS and 80 ps of skew per domain. Every domain meets both, with at most 304.5 ps of
+insertion (dsp_clk) and 48.7 ps of skew (dsp_clk). Insertion does not depend on the grade.
 
-.. list-table:: Clock insertion in func mode, closure_signoff database with its SPEF,
+.. list-table:: Clock insertion in func mode, run release_2.0 (final database with its SPEF),
    scripts/clock_balance.tcl
    :header-rows: 1
    :widths: 24 8 10 12 12 12 12
@@ -159,64 +151,64 @@ insertion (cfg_clk) and 51.2 ps of skew (dsp_clk).
      - Skew (ps)
    * - dsp_clk
      - SS
-     - 7,466
-     - 248.7
-     - 269.2
-     - 299.9
-     - 51.2
+     - 7,556
+     - 255.8
+     - 283.6
+     - 304.5
+     - 48.7
    * - dsp_clk
      - FF
-     - 7,466
-     - 157.9
-     - 167.6
-     - 187.6
-     - 29.7
+     - 7,556
+     - 163.7
+     - 176.6
+     - 190.4
+     - 26.7
    * - cfg_clk
      - SS
      - 105
-     - 293.1
-     - 297.8
-     - 304.3
-     - 11.2
+     - 276.6
+     - 281.4
+     - 287.5
+     - 10.9
    * - cfg_clk
      - FF
      - 105
-     - 182.5
-     - 185.8
-     - 190.1
+     - 161.9
+     - 165.6
+     - 169.5
      - 7.7
    * - in_clk
      - SS
-     - 131
-     - 177.7
-     - 181.1
-     - 201.9
-     - 24.2
+     - 134
+     - 176.8
+     - 181.2
+     - 202.8
+     - 26.0
    * - in_clk
      - FF
-     - 131
-     - 106.9
-     - 109.3
-     - 123.4
-     - 16.5
+     - 134
+     - 106.1
+     - 109.4
+     - 124.1
+     - 18.0
    * - dsp_clk, OCC state machine
      - SS / FF
      - 8
-     - 46.8 / 25.0
-     - 47.2 / 25.5
-     - 47.3 / 25.6
-     - 0.5 / 0.6
+     - 47.6 / 25.5
+     - 47.7 / 25.6
+     - 47.8 / 25.7
+     - 0.2 / 0.2
    * - in_clk, OCC state machine
      - SS / FF
      - 8
-     - 51.0 / 27.1
-     - 51.1 / 27.2
-     - 51.1 / 27.3
-     - 0.1 / 0.2
+     - 50.5 / 27.0
+     - 50.6 / 27.1
+     - 50.6 / 27.1
+     - 0.1 / 0.1
 
-At SS the figures agree with the project's insertion check (``scripts/clock_insertion.tcl``), and
-the dsp_clk means lie within 0.2 ps of sign-off's clock arrival figures of run closure_signoff
-(269.0 ps at SS, 167.5 ps at FF).
+At SS the figures agree with the project's insertion check (``scripts/clock_insertion.tcl``, the same
+run), and sign-off's clock arrival at the registers that face the ports is 283.3 ps for dsp_clk,
+173.1 ps for in_clk and 281.7 ps for cfg_clk at SS (rxeq_slice-fast, run release_2.0).
 
 Port budgets
 ------------
@@ -330,10 +322,15 @@ Power and IR drop
 
 The power below is sign-off's figure for the workload run (``test=workload``, full-rate traffic
 with register polling and a snapshot), in func mode at TT (0.70 V, 25 C), over 933.6 ns of steady
-traffic (run closure_signoff). The activity comes from a zero-delay simulation, so glitch power is
-left out. The SRAM figures are estimates, because the kit's SRAM Liberty views are typical only and
-the specification adds its own figure for each macro (1.5 mW for each 32x46 macro and 2.5 mW for
-the snapshot SRAM). The total and the IR drop below rest on them, so they are estimates too.
+traffic, at the mission's grade (rxeq_slice, run release_2.0). The activity comes from a zero-delay
+simulation, so glitch power is left out. The SRAM figures are estimates, because the kit's SRAM
+Liberty views are typical only and the specification adds its own figure for each macro (1.5 mW
+for each 32x46 macro and 2.5 mW for the snapshot SRAM). The total and the IR drop below rest on
+them, so they are estimates too. The fast grade's power and drop were not measured: sign-off takes
+activity only from a passing workload run, and the locked bench's workload runs fail at the fast
+grade on their source's rate (signoff/pending). Dynamic power scales with the clock, so at the
+fast grade expect about 4% more, with the specification's macro figures of 1.57 and 2.61 mW; that
+is an estimate by scaling, not a measurement.
 
 .. list-table::
    :header-rows: 1
@@ -341,21 +338,20 @@ the snapshot SRAM). The total and the IR drop below rest on them, so they are es
 
    * - Part
      - Power (mW)
-   * - Standard cells, of which 10.7 mW in the clock network
-     - 45.8
-   * - SRAM macros as their typical Liberty views give them (estimate)
-     - 39.4
-   * - SRAM macros by the specification's figures, 8 x 1.5 + 2.5 (estimate)
-     - 14.5
+   * - Standard cells, of which 10.9 mW in the clock network
+     - 46.7
+   * - SRAM macros, as their typical Liberty views and the specification's figures give them
+       (estimate)
+     - 53.9
    * - Total (estimate)
-     - 99.7
+     - 100.6
 
 The static IR drop is counted from the block's M9 power pins to the cells, at that power and
 0.70 V, with ideal supplies at the 17 VDD and 18 VSS pin shapes on M9. The specification's limit
 is 3% per rail, 21 mV. The chip's own drop down to the M9 pins adds to these figures, so the chip's
 budget for its grid is its total less the block's share.
 
-.. list-table:: Static IR drop at the workload power, run closure_signoff (estimate)
+.. list-table:: Static IR drop at the workload power, rxeq_slice, run release_2.0 (estimate)
    :header-rows: 1
    :widths: 14 14 14 58
 
@@ -382,7 +378,7 @@ Hand-off views
 
 ``make views`` writes the views from the routed database that the Makefile names (FINAL_RESULTS)
 into build/views, and each is read back before it is kept. The figures below are from the views
-that ``make signoff`` wrote in run closure_signoff, from the database that release 1.0 signed off.
+that ``make signoff`` wrote in run release_2.0, from its ECO database.
 
 .. list-table::
    :header-rows: 1
@@ -393,36 +389,45 @@ that ``make signoff`` wrote in run closure_signoff, from the database that relea
      - How it was checked
    * - rxeq_slice.gds
      - The routed block, the copy that sign-off checked
-     - Sign-off's DRC (258 rules on 52 of the die's 260 windows, 0 violations, and 31,465 markers
-       in 17 rules that stock blocks break too, which are not judged) and LVS (metal and vias traced
-       to the cells' pins, 0 of 68,738 nets open and 0 shorts, no device extraction because the kit
-       has no LVS deck), run closure_signoff. The SRAMs are black boxes with their LEF pins.
+     - Sign-off's DRC (52 of the die's 260 windows, 0 violations, and 31,578 markers in rules that
+       stock blocks break too, which are not judged) and LVS (metal and vias traced to the cells'
+       pins, no device extraction because the kit has no LVS deck), both configurations of run
+       release_2.0. The SRAMs are black boxes with their LEF pins.
    * - rxeq_slice.lef
      - L-shaped outline, 260 signal pins, the M9 straps as supply pins, M1 to M9 obstructed over
        the L
      - Read back: class BLOCK, 260 signal pins with shapes, matching the netlist's ports with none
        missing, extra or of the wrong direction, both supplies, M1 to M9 each obstructed over 86.0%
-       of the bounding box
+       of the bounding box. scripts/lef_pins.py: every pin shape, the 35 supply straps included,
+       equal to release 1.1's to the nanometre
    * - rxeq_slice.v
      - The scan-inserted routed netlist without fill, tap and decap cells
      - Linked against the kit's cells, and every SDC read against it. Sign-off proved the
        database's netlist equal to the synthesized netlist and to the RTL with scan_en low, and ran
-       the bench on it (run closure_signoff). The chains are covered by the scan shift simulation.
+       the bench on it at both grades (run release_2.0). The chains are covered by the scan shift
+       simulation.
    * - rxeq_slice.spef
      - Parasitics extracted from the routed database with the kit's one set of rules
-     - Read back: 812 drivers unannotated, none of them with a load, none partly annotated
+     - Read back: 1,695 drivers unannotated, none of them with a load, none partly annotated
    * - rxeq_slice_SS.lib, rxeq_slice_FF.lib
-     - Timing models in func mode (see below)
+     - Timing models in func mode at the fast grade (see below)
      - Read back: every netlist port with its direction, and the arcs of every port to or from
        dsp_clk, in_clk and cfg_clk. Their values have not been compared with the flat timing.
-   * - rxeq_slice_func.sdc, _shift.sdc, _capture.sdc
-     - The sign-off constraints of each mode as read at SS, port delays resolved
+   * - rxeq_slice_fast_func.sdc, _shift.sdc, _capture.sdc; rxeq_slice_mission_func.sdc, _shift.sdc,
+       _capture.sdc
+     - The sign-off constraints of each mode at each grade as read at SS, port delays resolved
      - Read against the netlist and written again with the same lines (1,015 lines for func and
-       shift, 1,031 for capture), cfg_clk exactly twice the dsp_clk period
+       shift, 1,031 for capture), cfg_clk exactly twice the dsp_clk period of the grade (903.529
+       or 941.176 ps)
    * - scan_chains.rst
      - The scan chain description (see below)
-     - Read back: 24 chains with 7,677 flops and 4 lock-up latches, as in the database, and no row
+     - Read back: 24 chains with 7,770 flops and 4 lock-up latches, as in the database, and no row
        that differs from the database, the stitch step's record or the constraints
+
+The views were built once in this run. That they rebuild byte for byte at 10 threads (GDS
+timestamps aside) was not shown for release 2.0: the two fixes of the review of release 1.1 (the
+scan chain description no longer names the build folder, and the written SDCs sort the SRAM derate
+lines) are in, but no second build of the same database was compared.
 
 Liberty models
 ~~~~~~~~~~~~~~
@@ -437,12 +442,12 @@ without its port drivers so that the chip's own drivers are not counted twice. s
 and scan_mode therefore have no arcs, and the resets and the scan_pulses ports have setup arcs only.
 Every setup, hold and clock-to-output arc is measured from the block's clock pin, so it includes
 the block's clock insertion. The clock pins also carry min_clock_tree_path and max_clock_tree_path
-arcs (at SS, rising: dsp_clk 22.5 and 283.4 ps, in_clk 23.1 and 161.3 ps, cfg_clk 265.4 and
-286.6 ps, closure_signoff database). The minimum on dsp_clk and in_clk is short because each port
+arcs (at SS, rising: dsp_clk 23.1 and 288.0 ps, in_clk 23.4 and 163.9 ps, cfg_clk 249.5 and
+270.8 ps, run release_2.0's views). The minimum on dsp_clk and in_clk is short because each port
 net reaches its OCC's clock gate and the buffer of the OCC's own flops directly.
 
-The maximum arcs sit below the insertion table above (dsp_clk 283.4 against 299.9 ps at SS),
-because they start at different points. The arcs start at the clock pin with no driver, since the
+The maximum arcs sit below the insertion table above (dsp_clk 288.0 against 304.5 ps at SS, run
+release_2.0), because they start at different points. The arcs start at the clock pin with no driver, since the
 models are written from handoff.sdc. The table is measured in func mode, whose SDC drives every
 input, clock ports included, with a BUFx4_ASAP7_75t_R, so it holds that driver's delay and the
 slower edge it gives the port net. On the rebuilt 1.0 database the latest dsp_clk register is at
@@ -470,22 +475,26 @@ OCC results
 -----------
 
 ``make own-checks`` runs both OCC results on the routed database that the Makefile names, with
-scripts/occ_sim.sh and scripts/capture_timing.tcl. Their logs are build/checks/occ/occ_sim.log and
+scripts/occ_sim.sh and scripts/capture_timing.tcl, at the grade that ``GRADE`` names (the fast grade
+unless it says otherwise). Their logs are build/checks/occ/occ_sim.log and
 build/checks/capture/capture_timing.rpt, with every endpoint's slack in
-build/checks/capture/endpoints_dsp_clk.rpt and endpoints_in_clk.rpt. The figures below come from
-the two scripts run on the closure_signoff database, in that run's own checks.
+build/checks/capture/endpoints_dsp_clk.rpt and endpoints_in_clk.rpt. The figures below are from
+run release_2.0's final netlist and database at the fast grade.
 
 Netlist simulation
 ~~~~~~~~~~~~~~~~~~
 
-The simulation takes the scan-inserted routed netlist (7,677 scan flops and 4 lock-up latches) and
-refuses one without chains. It cuts each OCC out as the input cone of its clock output (39 cells for
-dsp, 35 for in, each with 8 flops and an ICGx4) and runs them zero-delay through 300 random test
-sessions (seed 1), with every control edge at a random phase of the fast clocks and the tester's
-rules kept. It checks every rising and falling edge of each OCC's output against its sources, so a
-runt pulse fails wherever it comes from. It passes.
+The simulation takes the scan-inserted routed netlist (7,770 scan flops and 4 lock-up latches) and
+refuses one without chains. It cuts each OCC out as the input cone of its clock output and runs
+them zero-delay through 300 random test sessions (seed 1), with dsp_clk at 903.529 ps, every
+control edge at a random phase of the fast clocks and the tester's rules kept. It checks every
+rising and falling edge of each OCC's output against its sources, so a runt pulse fails wherever
+it comes from. It passes. In run release_2.0 the ``make signoff`` invocation itself ran the
+simulation with dsp_clk at the mission's 941.176 ps, because the bench then had that period built
+in; the run at the fast grade below was made afterwards on the same netlist (scripts/occ_sim.sh
+now takes the period from ``GRADE``), and both pass.
 
-.. list-table:: OCC netlist simulation, closure_signoff database
+.. list-table:: OCC netlist simulation at the fast grade, run release_2.0's final netlist
    :header-rows: 1
    :widths: 52 24 24
 
@@ -508,40 +517,42 @@ runt pulse fails wherever it comes from. It passes.
      - one clock period
      - one clock period
    * - First pulse after scan_en fell, at least
-     - 3.00 cycles
+     - 3.01 cycles
      - 3.00 cycles
    * - Last pulse over after scan_en fell, at most
-     - 5.17 ns
+     - 4.97 ns
      - 8.80 ns
    * - Clock pulses while scan_en was high
      - 0
      - 0
    * - Shortest output high and low phase, functional clock
-     - 470.588 ps, as the source
+     - 451.765 ps, as the source
      - 800.000 ps, as the source
    * - Shortest output high and low phase, scan_clk
      - 5 ns, as the source
      - 5 ns, as the source
    * - Gate closed after scan_mode rose, within
-     - 4.2 ns
+     - 4.1 ns
      - 7.2 ns
 
 Each check that the bench added for the hand-off was seen to fail once on a bad input: ``+settings=3``
 never programs setting 3 and fails the coverage of settings, ``+capture_gap=2`` expects the pulses
-two periods apart and fails on every double pulse, ``+capture_window=5000`` expects every capture
-over within 5 ns and fails on the in OCC and on dsp captures that start late in a cycle, and the
-synthesized netlist without chains is refused as not scan-inserted.
+two periods apart and fails on every double pulse (again at the fast grade on run release_2.0's
+netlist: 538 errors), ``+capture_window=5000`` expects every capture over within 5 ns and fails on
+the in OCC and on dsp captures that start late in a cycle, and the synthesized netlist without
+chains is refused as not scan-inserted. The pulse spacing is compared with the period to 2 fs,
+since the simulator rounds each half period to 1 fs (451.7645 ps gives a 903.530 ps period).
 
 Capture-mode timing
 ~~~~~~~~~~~~~~~~~~~
 
-The report times every path within dsp_clk and within in_clk in capture mode against the
-functional period, at SS and FF with the routed SPEF and propagated clocks. It reports the worst
-path to every endpoint, counts the start and end pairs within each clock, accounts for every
-register data input of the domain, and lists each OCC flop and gate enable with its slacks. It
-passes, with no endpoint failing.
+The report times every path within dsp_clk and within in_clk in capture mode against the fast
+grade's period, at SS and FF with the routed SPEF and propagated clocks. It reports the worst path
+to every endpoint, counts the start and end pairs within each clock, accounts for every register
+data input of the domain, and lists each OCC flop and gate enable with its slacks. It passes, with
+no endpoint failing.
 
-.. list-table:: Capture-mode timing, closure_signoff database
+.. list-table:: Capture-mode timing at the fast grade, run release_2.0
    :header-rows: 1
    :widths: 12 18 18 18 17 17
 
@@ -552,23 +563,24 @@ passes, with no endpoint failing.
      - Worst setup, SS / FF (ps)
      - Worst hold, SS / FF (ps)
    * - dsp_clk
-     - 15,230
-     - 117,117
-     - 15,106 / 7,804 / 227
-     - 12.8 / 375.8
-     - 15.9 / 2.4
+     - 15,411
+     - 118,815
+     - 15,286 / 7,894 / 227
+     - 21.2 / 370.3
+     - 23.0 / 3.1
    * - in_clk
-     - 437
-     - 807
-     - 250 / 126 / 7
-     - 465.1 / 640.5
-     - 32.0 / 8.3
+     - 443
+     - 919
+     - 256 / 129 / 7
+     - 267.3 / 522.8
+     - 28.2 / 3.3
 
 The constant inputs are mostly the scan enables, which capture mode holds low. In each OCC seven of
-its nine flop and gate inputs are timed (worst dsp OCC slack 754.1 ps setup at SS and 16.0 ps hold
-at FF, in OCC 1,393.0 and 15.7 ps). The first stages of its scan_mode and scan_en synchronizers take
-the port held by case analysis and have no path. A copy of the capture constraints with in_clk held
-low made the report fail, naming each in_clk section that it could not produce.
+its nine flop and gate inputs are timed (worst dsp OCC slack 715.3 ps setup at SS and 17.2 ps hold
+at FF, in OCC 1,393.3 and 16.3 ps), the OCCs' counters and synchronizers included. The first stages
+of its scan_mode and scan_en synchronizers take the port held by case analysis and have no path. A
+copy of the capture constraints with in_clk held low made the report fail, naming each in_clk
+section that it could not produce.
 
 Scan chain description
 ----------------------
@@ -580,44 +592,68 @@ lock-up latches, and whether a bit leaves the chain inverted. It also gives scan
 the pulse counts of each mode, taken from the sign-off constraints and the specification's test
 section.
 
-On the closure_signoff database the chains hold 7,677 scan flops, 319 or 320 a chain. Chains 0 and
-23 each pass from dsp_clk into another domain and back, with two lock-up latches each. Chain 0 runs
-through 160 dsp_clk flops, 124 in_clk flops and 36 dsp_clk flops, and chain 23 through 32 dsp_clk
-flops, 102 cfg_clk flops and 185 dsp_clk flops. Every other chain stays on dsp_clk. The 21 chains
-of 320 flops deliver a bit as shifted in, and the three of 319 (chains 21 to 23) deliver it
-inverted. The scan shift simulation of the routed netlist passed through all 24 chains in 360
-shifts.
+On run release_2.0's database the chains hold 7,770 scan flops, 323 or 324 a chain. Chain 0
+passes from dsp_clk into in_clk and back (162 dsp_clk flops, 127 in_clk flops, 35 dsp_clk flops)
+and chain 23 from dsp_clk into cfg_clk and back (35, 102 and 186), each with two lock-up latches.
+Every other chain stays on dsp_clk. The 18 chains of 324 flops (0 to 17) deliver a bit as shifted
+in, and the six of 323 (18 to 23) deliver it inverted. The scan shift simulation of the routed
+netlist passed through all 24 chains in 364 shifts (run release_2.0).
 
 ``make views`` keeps the file only when it reads back: the first line must name its generator, there
 must be 24 chains numbered 0 to 23 within 10% of each other, and every row must agree with the
 chains traced in the database, the stitch step's record and the constraints. A copy with chain 23
 removed and one with a length off by one both failed the read-back.
 
+Spare cells
+-----------
+
+Release 2.0 carries 78 groups of spare cells for metal-only changes, 936 cells and 88.7 um2, 1.01%
+of the standard-cell area (flow/spare_cells.tcl, run release_2.0). Each group holds two NAND2x1,
+two NOR2x1, two INVx1, two BUFx2, one AO21x1, one AO22x1 (which serves as the 2:1 mux: A1 and B1
+the data, A2 and B2 the select and its inverse from the group's inverter), one DFFHQNx1 and one
+TIELOx1, all RVT, named ``spare_G_KIND_N``. Every input is tied low by the group's tie cell, every
+output is open, and the cells are marked do-not-touch. The groups are spread over 10.8 um bins in
+proportion to the logic in each bin, so most units have several within reach. The flop's clock
+pin is tied low too: a change that uses it connects it to the nearest clock leaf. The spare cells
+are on no scan chain and in no clock tree (scripts/check_floorplan.tcl and check_layout.tcl list
+them apart), and no sign-off check needs an entry for them.
+
+The table below gives each group's place in the final database (origins of its cells, lower left
+and upper right, in um from the die's lower-left corner). It is generated by ``make
+spare-places`` (scripts/spare_places.py) from run release_2.0's final DEF.
+
+.. include:: spare_cells.inc
+
 Known limits
 ------------
 
-Sign-off passes without judging these points, and the chip team should know them:
+Sign-off passes without judging these points, or leaves them open, and the chip team should know
+them:
 
-* The ECO stage mends a hold miss first by a threshold-voltage swap and only then by hold buffers,
-  which need a new route. That buffer path has not been shown to route clean. A forced trial
-  (eco_buffer_trial) was stopped unfinished after 2 hours 20 minutes. The signed-off database
-  needed no ECO change.
-* Hold in shift mode at FF was +0.8 ps in release 1.0 (run closure_signoff), on the chain link
-  from u_regs/response_data to u_axi_slave/rdata. Release 1.1's repair swaps those flops to RVT
-  and reads every mode: its thinnest hold margin is +3.5 ps in shift at FF, from the input
-  cfg_wdata[10] (runs control_signoff and control_release). The chip's own variation needs that
-  margin or its own derate.
+* The fast grade is signed off in every check but those that need the locked bench's workload
+  runs: bench (3 of 18 runs), gate-level simulation of those runs, coverage, mutants, power and IR
+  drop, and the bench's throughput and latency goals. Those runs' source sends 17 beats every 20
+  in_clk cycles, 1.4391 samples a cycle at 1106.771 MHz, so they cannot show 1.5 there. The rate
+  bench, whose source is always valid, shows 1.5000 samples a cycle and at most 192.2 cycles of
+  latency at the fast grade (run rate_bench). ``signoff run --release`` of rxeq_slice-fast fails
+  on these items, since a release takes no pending row.
+* The ECO stage of release 2.0 makes threshold-voltage swaps only. A hold or setup miss that a
+  swap cannot mend would need buffers and a new route, which this flow has not shown routing
+  clean (release 1.0's trial eco_buffer_trial was stopped unfinished). Release 2.0's database
+  needed only the four balance swaps.
+* The thinnest hold margin is +3.07 ps at FF in every mode, into the write data of the
+  coefficient SRAM u_cd_filter/u_coef_ram1 from an RVT register (the SRAM's view is typical only,
+  with sign-off's 10% derate), then +3.34 ps from the input in_data[30]. The chip's own variation
+  needs that margin or its own derate.
 * The SRAM power, and with it the total power and the IR drop, are estimates resting on the kit's
   typical-only SRAM views and the specification's figure for each macro.
-* The cfg registers arrive 28.6 ps after the dsp_clk mean at SS (run closure_signoff), because the
-  delay buffers at the cfg_clk root were chosen on the clock-tree stage's estimate. The slacks
-  between the two domains in the clock section include this offset.
-* The Liberty views carry no OCV derate, so the chip must add its own (see Liberty models).
+* The Liberty views carry no OCV derate, so the chip must add its own (see Liberty models). They
+  are written at the fast grade's constraints; the arcs do not depend on the period.
 
 These were not checked: the Liberty models' values against the flat timing, DRC on the 208 windows
 that sign-off did not draw, the devices of the layout (the kit has no LVS deck), antennas (the kit
-has no antenna rules), and the SRAMs' timing and power beyond their typical views. The OCC
-simulation is zero-delay, so the glitch-free switching of the OCC muxes in silicon rests on the
-tester's rules and on static timing. The four-state simulation of the routed netlist judges the
-control outputs only, and the decisions and AXI responses are unknown in 168 of its samples while
-idle (run closure_signoff).
+has no antenna rules), the SRAMs' timing and power beyond their typical views, and a byte-for-byte
+rebuild of release 2.0's views. The OCC simulation is zero-delay, so the glitch-free switching of
+the OCC muxes in silicon rests on the tester's rules and on static timing. The four-state
+simulation of the routed netlist judges the control outputs only, and the decisions and AXI
+responses are unknown in 168 of its samples while idle (run release_2.0).

@@ -1204,7 +1204,7 @@ The bench results come from ``signoff run`` with ``--only lock,design,bench,cove
        twiddles' inputs stay below 16,400 in magnitude.
 
 The project checks what the sign-off command does not measure with its own scripts. The results
-below are on the routed design of run closure_signoff, which release 1.0 signed off.
+below are on release 2.0's routed design at the fast grade (run release_2.0).
 
 .. list-table::
    :header-rows: 1
@@ -1215,14 +1215,15 @@ below are on the routed design of run closure_signoff, which release 1.0 signed 
      - Result
    * - ``scripts/occ_sim.sh``
      - OCC zero-delay simulation of the routed netlist's OCCs, to the test section's rules
-     - Pass, 300 seeded sessions, 538 captures per OCC, every pulse setting exact
+     - Pass, 300 seeded sessions, 538 captures per OCC, every pulse setting exact, dsp_clk at
+       903.529 ps
    * - ``scripts/xcheck_sim.sh``
      - Four-state Icarus run, no unknown control output after each reset
      - Pass on the RTL and on the routed netlist. Before the reader's acknowledge had a reset, the
-       routed netlist of run eco_signoff failed it (see Resets)
+       routed netlist of release 1.0's run eco_signoff failed it (see Resets)
    * - ``scripts/scan_shift_sim.sh``
      - A shift through every chain of the routed netlist
-     - Pass, 24 chains of 319 to 320 flops, 4 lock-up latches
+     - Pass, 24 chains of 323 to 324 flops, 4 lock-up latches
    * - ``scripts/check_chains.tcl``
      - Chain count and balance, lock-up latches at domain changes, no chain ending on a
        synchronizer's first stage
@@ -1234,17 +1235,28 @@ below are on the routed design of run closure_signoff, which release 1.0 signed 
    * - ``scripts/check_layout.tcl``
      - Utilization over the L core, SLVT share, chain balance and non-scan flops of the routed
        database
-     - Pass, 56.6% of the L core, SLVT 21.4% of cells
+     - Pass, 56.3% of the L core, SLVT 20.8% of cells
    * - ``scripts/clock_insertion.tcl``
      - Insertion and skew per domain, with the SPEF
-     - Pass, dsp_clk 299.9 ps and 51.2 ps of skew at most
+     - Pass, dsp_clk 304.5 ps and 48.7 ps of skew at most
    * - ``scripts/capture_timing.tcl``
      - Capture-mode timing of every dsp_clk and in_clk path against the functional period, with
        the SPEF at SS and FF
-     - Pass, dsp_clk +12.8 ps setup and +2.4 ps hold, in_clk +465.1 ps and +8.3 ps
+     - Pass at 903.529 ps, dsp_clk +21.2 ps setup and +3.1 ps hold, in_clk +267.3 ps and +3.3 ps
 
 RTL freeze
 ----------
+
+Release 2.0's RTL is frozen as of commit 42b227d, the last change to rtl/, after its first full
+pass at the fast grade: run release_2.0 built the layout from it at 903.529 ps and signed it off in
+both configurations with the locked bench (SIGNOFF PASS at the mission's grade; at the fast grade
+every check passes but those that stop on the bench's workload runs, whose source cannot reach
+1.5 samples a cycle there). A later change needs a reason from a report, a review or a failing
+test, and must pass the locked bench. The two RTL changes of release 2.0 were asked for by run
+whatif_fast (the LMS error registered per FFE lane, and Booth multipliers, which are a synthesis
+setting) and by review finding F1 (the admission model's re-alignment, run adm_bench).
+
+Release 1.0's freeze, for the record:
 
 The RTL is frozen as of commit 3d76268. A later change needs a reason from a report, a review or a
 failing test. The full pass asked for one, the reset of the reader's acknowledge (see Resets),

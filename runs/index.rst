@@ -249,3 +249,30 @@ detailed routing.
      - 
      - 
      - 
+   * - `rate_bench <rate_bench.rst>`_
+     - the rate bench's four runs: at 1 ps it ran the mission's grade at 942 ps (199.2 cycles); at
+       1 fs 196.0 cycles at r = 1.7, 1.5000 samples a cycle at both grades
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `fast_placement <fast_placement.rst>`_
+     - placement of release 2.0 at the fast grade (release 1.1's floorplan, spare cells, scan_en
+       leaves of at most 80 pins), ideal clocks
+     - -32.0
+     - -320.6
+     - +2.4
+     - 
+     - 
+     - 10,117 (9,017 cells + 1,100 macros)
+   * - `release_2.0 <release_2.0.rst>`_
+     - release 2.0's layout from a clean checkout: route, ECO (balance swaps only), views, sign-off
+       of both grades (fast OPEN on the locked bench's workload runs), own checks
+     - +21.2 (fast), +57.7 (mission)
+     - 0
+     - +3.07 (FF)
+     - 0
+     - 0
+     - 10,547 (9,447 cells + 1,100 macros)

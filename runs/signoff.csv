@@ -4,37 +4,19 @@ rxeq_slice,bench_cycles,5753
 rxeq_slice,bench_samples_per_cycle,1.5
 rxeq_slice,bench_steady_end_ns,2631.59
 rxeq_slice,bench_steady_start_ns,1697.94
-rxeq_slice,cell_area_um2,9503.03
+rxeq_slice,cell_area_um2,9446.63
 rxeq_slice,core_area_um2,22171.7
 rxeq_slice,die_area_um2,23514.7
-rxeq_slice,excepted_endpoints,3060
+rxeq_slice,excepted_endpoints,3112
 rxeq_slice,exceptions,19
-rxeq_slice,hold_slack_ns,0.000601
-rxeq_slice,max_delays_ns,0.94
+rxeq_slice,hold_slack_ns,0.003066
+rxeq_slice,max_delays_ns,0.9
 rxeq_slice,period_ns,0.941176
-rxeq_slice,power_mw,99.7341
-rxeq_slice,setup_slack_ns,0.021156
-rxeq_slice,synth_cells,64750
-rxeq_slice,timed_endpoints,47904
-rxeq_slice,wire_length_um,264564
-rxeq_slice-control,bench_block_latency_cycles,187
-rxeq_slice-control,bench_cycles,5753
-rxeq_slice-control,bench_samples_per_cycle,1.5
-rxeq_slice-control,bench_steady_end_ns,2631.59
-rxeq_slice-control,bench_steady_start_ns,1697.94
-rxeq_slice-control,cell_area_um2,9512.94
-rxeq_slice-control,core_area_um2,22171.7
-rxeq_slice-control,die_area_um2,23514.7
-rxeq_slice-control,excepted_endpoints,3112
-rxeq_slice-control,exceptions,19
-rxeq_slice-control,hold_slack_ns,0.003509
-rxeq_slice-control,max_delays_ns,0.94
-rxeq_slice-control,period_ns,0.941176
-rxeq_slice-control,power_mw,99.7645
-rxeq_slice-control,setup_slack_ns,0.020383
-rxeq_slice-control,synth_cells,64483
-rxeq_slice-control,timed_endpoints,48006
-rxeq_slice-control,wire_length_um,265705
+rxeq_slice,power_mw,100.635
+rxeq_slice,setup_slack_ns,0.057737
+rxeq_slice,synth_cells,64036
+rxeq_slice,timed_endpoints,48465
+rxeq_slice,wire_length_um,267850
 rxeq_slice-fast,bench_cycles,6289
 rxeq_slice-fast,cell_area_um2,9446.63
 rxeq_slice-fast,core_area_um2,22171.7

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # OCC zero-delay netlist simulation: scripts/occ_sim.sh [NETLIST.v|DATABASE.odb|--synth] [+seed=N] [+trials=N] [+break=RULE]
+# GRADE (mission or fast) sets the dsp_clk period of the simulation.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -23,6 +24,12 @@ fail() {
 
 export TMPDIR=/tmp
 : "${FLOW_HOME:?FLOW_HOME is not set}"
+# dsp_clk at the grade's period (mission 941.176 ps, fast 903.529 ps)
+case "${GRADE:-}" in
+  mission) dsp_period=941.176 ;;
+  fast) dsp_period=903.529 ;;
+  *) fail "GRADE is '${GRADE:-}', not mission or fast" ;;
+esac
 models=$FLOW_HOME/platforms/asap7/verilog/stdcell
 for tool in yosys iverilog vvp; do
   command -v $tool >/dev/null || fail "missing tool $tool"
@@ -93,7 +100,7 @@ grep -ho '^ *[A-Za-z0-9]*_ASAP7_75t_S\?L ' "$out"/occ_*_cut.v | sort -u \
   | awk -v out="$out/flavours.v" -f tests/occ/kit_flavours.awk - "${cell_models[@]}" || fail "cell models"
 
 # Compile and run
-iverilog -g2012 -o "$out/occ_tb.vvp" -s rxeq_occ_tb \
+iverilog -g2012 -DOCC_DSP_PERIOD=$dsp_period -o "$out/occ_tb.vvp" -s rxeq_occ_tb \
   tests/occ/rxeq_occ_tb.sv tests/occ/rxeq_occ_channel.sv \
   "$out/occ_dsp_cut.v" "$out/occ_in_cut.v" "$out/flavours.v" "${cell_models[@]}" \
   >"$out/compile.log" 2>&1 || { cat "$out/compile.log"; fail "compilation, see $out/compile.log"; }

@@ -1,6 +1,6 @@
 """Places of the spare cell groups in a routed DEF, as an RST table for the integration notes.
 
-usage: spare_places.py DEF RST
+usage: spare_places.py DEF OUTPUT (an RST fragment, doc/spare_cells.inc)
 
 Each group spare_G_* gives one row: the group's number, its cells by kind, and the box that its
 cells cover in um (lower left x, y to upper right x, y of the cells' origins). The script fails if

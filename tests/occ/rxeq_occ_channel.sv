@@ -303,8 +303,10 @@ module rxeq_occ_channel #(
             fail($sformatf("first capture pulse only %0.3f ps after scan_en fell", $realtime - capture_start));
           if (window_out_rises == 1)
             capture_first_rise = $realtime;
-          if (window_out_rises == 2 && ($realtime - capture_first_rise - capture_gap * PERIOD > 0.001
-                                        || capture_gap * PERIOD - ($realtime - capture_first_rise) > 0.001))
+          // The simulator rounds each half period to 1 fs, so a period may be up to 2 fs off
+          // its nominal value (903.529 ps gives 903.530).
+          if (window_out_rises == 2 && ($realtime - capture_first_rise - capture_gap * PERIOD > 0.002
+                                        || capture_gap * PERIOD - ($realtime - capture_first_rise) > 0.002))
             fail($sformatf("second capture pulse %0.3f ps after the first, not %0d clock period(s)",
                            $realtime - capture_first_rise, capture_gap));
         end

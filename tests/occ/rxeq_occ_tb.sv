@@ -3,7 +3,13 @@
 // Zero-delay netlist testbench of both OCCs under the tester's rules
 module rxeq_occ_tb;
 
-  localparam realtime DSP_PERIOD = 941.176;
+  // dsp_clk's period of the grade, which scripts/occ_sim.sh defines
+`ifndef OCC_DSP_PERIOD
+  initial $fatal(1, "OCC_DSP_PERIOD is not defined: the grade's dsp_clk period in ps");
+  localparam realtime DSP_PERIOD = 1000.0;
+`else
+  localparam realtime DSP_PERIOD = `OCC_DSP_PERIOD;
+`endif
   localparam realtime IN_PERIOD = 1600.0;
   localparam realtime SCAN_PERIOD = 10000.0;
 
@@ -190,9 +196,9 @@ module rxeq_occ_tb;
       $display("TESTER: pulse settings 0 to %0d only", settings - 1);
     if ($value$plusargs("break=%s", break_rule))
       $display("TESTER: breaking rule %s on purpose", break_rule);
-    $display("OCC bench: seed %0d, %0d sessions", seed, trials);
+    $display("OCC bench: seed %0d, %0d sessions, dsp_clk %0.3f ps, in_clk %0.3f ps", seed, trials, DSP_PERIOD, IN_PERIOD);
 
-    dsp_offset = random_below(941176) / 1000.0;
+    dsp_offset = random_below(int'(DSP_PERIOD * 1000.0)) / 1000.0;
     in_offset = random_below(1600000) / 1000.0;
     fork
       u_dsp.run_clock(dsp_offset);

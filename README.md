@@ -10,7 +10,7 @@ serve at-speed capture. The block is built on ASAP7 with nine SRAMs, and one lay
 grades: the mission's (dsp_clk 1062.5 MHz, 25.5 GBd over 32 slices) and the fast grade
 (1106.771 MHz, 26.5625 GBd), each signed off in func, shift and capture modes.
 
-![layout](runs/pictures/routed.png)
+![layout](runs/pictures/fast_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review in [doc/design_review.rst](doc/design_review.rst),
@@ -21,39 +21,50 @@ releases 1.0 and 1.1 in [doc/releases.md](doc/releases.md). Runs and their recor
 ## Targets
 
 Both configurations judge the same database: `signoff/rxeq_slice.toml` (the mission's grade) and
-`signoff/rxeq_slice_fast.toml` (`rxeq_slice-fast`). The figures below are release 2.0's where a run
-of release 2.0 is named, and otherwise not yet measured.
+`signoff/rxeq_slice_fast.toml` (`rxeq_slice-fast`). Every figure is release 2.0's, from run
+release_2.0 (the layout built from commit 2c6e9d4 with the sign-off configurations of f732d0a)
+unless another run is named; runs/signoff.csv holds sign-off's recorded figures of both.
 
-| target | mission's grade | fast grade | measured | run |
+| target | mission's grade | fast grade | measured, mission / fast | run |
 |---|---|---|---|---|
-| dsp_clk, cfg_clk | 941.176, 1882.353 ps | 903.529, 1807.058 ps | | |
-| throughput (bench_samples_per_cycle) | at least 1.5 | at least 1.5 | 1.5000 (mission); 1.4391 at the fast grade, the bench's source rate | adm_bench |
-| latency, first beat to last decision | at most 208 cycles | at most 208 cycles | 187 (mission), 186.9 (fast) | adm_bench |
-| setup slack, func and capture, SS | not negative | not negative | not yet measured | |
-| hold slack, every mode, FF | not negative, aim +3 ps | not negative, aim +3 ps | not yet measured | |
-| clock insertion and skew per domain | 350 ps, 80 ps | 350 ps, 80 ps | not yet measured | |
-| static IR drop per rail | 3% | 3% (macros 1.57 and 2.61 mW) | not yet measured | |
-| SLVT share | at most 32% | at most 32% | not yet measured | |
-| scan chains | 24 within 10% | 24 within 10% | not yet measured | |
-| die, pins, supply straps | release 1.1's (193.968 x 121.230 um) | the same | not yet measured | |
+| dsp_clk, cfg_clk | 941.176, 1882.353 ps | 903.529, 1807.059 ps | | |
+| throughput (bench_samples_per_cycle) | at least 1.5 | at least 1.5 | 1.5 / 1.4391 on the locked bench, the source's own rate (open); 1.5000 on the rate bench | release_2.0, rate_bench |
+| latency, first beat to last decision | at most 208 cycles | at most 208 cycles | 187 / not recorded (open); rate bench 196.2 / 192.2 | release_2.0, rate_bench |
+| setup slack, func and capture, SS | not negative | not negative | +57.7 / +21.2 ps | release_2.0 |
+| hold slack, every mode, FF | not negative, aim +3 ps | the same | +3.07 ps (the same database and hold at both) | release_2.0 |
+| clock insertion and skew per domain, SS | 350 ps, 80 ps | 350 ps, 80 ps | at most 304.5 ps (dsp_clk), skew at most 48.7 ps (dsp_clk) | release_2.0 |
+| static IR drop per rail | 3% | 3% (macros 1.57 and 2.61 mW) | 1.67% (VSS), 1.53% (VDD) at 100.6 mW / not measured (open) | release_2.0 |
+| SLVT share | at most 32% | at most 32% | 20.8% of cells, 20.6% of cell area | release_2.0 |
+| scan chains | 24 within 10% | 24 within 10% | 24 chains of 323 and 324 flops | release_2.0 |
+| die, pins, supply straps | release 1.1's (193.968 x 121.230 um) | the same | equal: frozen 4 of 4, LEF pin shapes equal to the nanometre | release_2.0 |
 
 ## Status
 
-Release 2.0 is in progress on top of release 1.1 (commit a22a46a). Done: release 1.1's
-block-aligned CONTROL is folded into rtl/ and tb/, and tb/ is the locked bench; the ECO flow of
-release 1.1 is retired from main. Both configurations, one set of mode SDCs whose periods come from
-the grade, the reference DEF of release 1.1's outline and pins, the LEF pin comparison, spare cells
-and the RTL changes that the what-if timing asked for are in (runs whatif_fast and adm_bench). The
-first layout at the fast grade is running. signoff/pending lists what is open, with its reason.
+Release 2.0 (one layout for both grades) is signed off at the mission's grade and open at the fast
+grade only where the locked bench cannot serve it:
+
+- `signoff run signoff/rxeq_slice.toml --record` on run release_2.0's database: every check passes
+  (29, and faults 27 of 27 in a run of its own), see record release_2.0 for how the runs went.
+  `signoff run --release` of rxeq_slice was not run yet.
+- `signoff run signoff/rxeq_slice_fast.toml --record`: SIGNOFF OPEN, 22 checks pass, and what is
+  open (bench, gatesim, coverage, mutants, power, ir, goals) all stops on the locked bench's three
+  workload runs, whose source gives 1.4391 samples a cycle at the fast grade. signoff/pending gives
+  each row's reason. `--release` of rxeq_slice-fast fails on those items (bench, gatesim), as a
+  release takes no pending row.
+- The project's own checks pass on that database at the fast grade (insertion and skew, clock
+  balance, capture timing, layout, scan shift, OCC simulation, four-state runs, LEF pin shapes),
+  and the hand-off views were built and read back.
+- The RTL is frozen as of commit 42b227d (the specification's section RTL freeze).
 
 Open:
 
-- The locked bench's source sends 17 beats every 20 in_clk cycles at both grades, so at the fast
-  grade its workload runs measure 1.4391 samples per cycle, the source's own rate, and cannot show
-  1.5. Those runs and the fast configuration's bench figures are on the pending list. The input
-  buffer's unit bench shows 1.5000 with an always-valid source at the fast grade's clock ratio.
-- Layout, closure, sign-off of either configuration on a 2.0 database, the hand-off views of 2.0
-  and the clean rebuild have not been run.
+- The clean-checkout `make signoff` of run release_2.0 built the database, the views, the fast
+  configuration's sign-off and the own checks in one invocation, but its mission sign-off was
+  killed by the kernel's out-of-memory killer during the faults check (every other check had
+  passed), while a fast `--release` run was loading the machine beside it. The mission sign-off
+  was run again on the same database, and a one-invocation run of the final commit and the
+  `--release` runs remain to be done.
+- The locked bench's source rate at the fast grade, above.
 
 ## Building and testing
 
@@ -71,7 +82,7 @@ exactly only at a fixed thread count, and at the fast grade (`GRADE=fast`).
 | `make` | the cases, the flow to GDS, the ECO stage and the hand-off views in build/views/ |
 | `make place`, `make cts`, `make grt`, `make finish` | the flow to placement, clock tree, global route, and to the routed database and GDS |
 | `make eco` | the ECO stage on the routed database (flow/eco.mk with flow/eco_repair.tcl): threshold-voltage swaps only, for the cfg registers' balance, setup at SS and hold at FF |
-| `make spare-places` | regenerates doc/spare_cells.rst, the spare cells' places, from the final DEF |
+| `make spare-places` | regenerates doc/spare_cells.inc, the spare cells' places, from the final DEF |
 | `make views` | the hand-off views, each read back: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC per mode for each grade and the scan chain description |
 | `make own-checks` | the project's own checks on the final database (table below) |
 | `make test`, `make test-fast` | the function checks of the mission's configuration, and the bench at the fast grade |
