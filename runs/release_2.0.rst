@@ -197,7 +197,7 @@ check was run once more in the clean checkout on its own (``signoff run signoff/
    * - IR drop
      - VSS 1.67% (11.7 mV at u_cd_filter/u_coef_ram1), VDD 1.53% (10.7 mV at u_in_buffer/u_ram_b0)
    * - Faults, run of its own
-     - FAULTS_RESULT
+     - 27 of 27 caught, each fails the bench (``--only faults``, 1,896 s)
 
 Own checks
 ----------
