@@ -270,11 +270,11 @@ the interface specification, section Resets.
 
 The block needs no particular release order. At power-up we release them in this order:
 
-#. dsp_rst_n and in_rst_n, in either order. in_ready rises about 20 ns after the later of the two,
-   once both sides of the input buffer have cleared their slot counts.
+#. dsp_rst_n and in_rst_n, in either order. in_ready rises once both sides of the input buffer
+   have cleared their slot counts, within the time that the interface specification gives.
 #. cfg_rst_n together with the coefficient manager's AXI master, which must be reset with it
    because a transfer in flight is lost on the block's side. The AXI readies stay low while the
-   dsp domain is in reset, and a transfer open when it enters reset ends with SLVERR, so
+   dsp domain is in reset, and a transfer open when it enters reset can end with SLVERR, so
    coefficients are loaded only once both domains are out of reset.
 
 The input source is not reset with the slice, and the in_last rule realigns it. While scan_mode is
@@ -299,7 +299,7 @@ A test session runs as follows:
    after scan_en falls. To capture the cfg domain instead, set both counts to 0 and give one
    scan_clk pulse while scan_en is low.
 #. Raise scan_en and shift the result out while the next pattern shifts in.
-#. To leave test mode, lower scan_en and then scan_mode, and reset the cfg domain.
+#. To leave test mode, lower scan_en and then scan_mode, and reset every domain.
 
 The OCCs are safe only if the tester, and any chip logic between the tester pins and the block,
 keeps these rules at the block's pins:
@@ -311,7 +311,8 @@ keeps these rules at the block's pins:
 * scan_pulses_dsp and scan_pulses_in are set before scan_en falls and held through the capture.
 * A capture cycle pulses either the OCC clocks or scan_clk, never both.
 * dsp_clk and in_clk run through every test mode.
-* cfg_rst_n is asserted after leaving test mode, before the first AXI transfer, because the cfg
+* Every domain is reset after test mode, the cfg domain before the first AXI transfer, because
+  the chains leave the slot counts, the reader state and the taps as they loaded them, and the cfg
   clock mux switches on the raw scan_mode and can cut a cfg_clk pulse.
 
 scan_mode and scan_en must be low in func. While scan_mode is high the block's functional outputs

@@ -176,10 +176,11 @@ A block is exactly 16 beats and in_last ends it.
        including the next beat with in_last, and the beat after it starts a block.
 
 in_ready rises for a block's first beat only when the block's first read is certain to start
-within 45 dsp_clk cycles of that beat. Once a first beat has been taken, in_ready stays high for the
-rest of the block and for any dropped beats, unless a reset intervenes. A source that is always
-ready gets one block every 32 dsp_clk cycles on average, which is 1.5 new samples per dsp_clk
-cycle. The source may pause between blocks freely.
+within 45 dsp_clk cycles of that beat (49 where the in_clk period is below 1.7 dsp_clk periods).
+Once a first beat has been taken, in_ready stays high for the rest of the block and for any dropped
+beats, unless a reset intervenes. A source that is always ready gets one block every 32 dsp_clk
+cycles on average, which is 1.5 new samples per dsp_clk cycle. The source may pause between blocks
+freely.
 
 Decision stream
 ---------------
@@ -202,12 +203,20 @@ Each of cfg_awready, cfg_wready and cfg_arready is high whenever its channel can
 without waiting for the valid. The slave holds one write and one read.
 
 * AW and W are taken independently, in either order or together. cfg_awready falls after the AW
-  transfer and cfg_wready after the W transfer, and both rise again after the B transfer.
-* The write acts once both halves are in. cfg_bvalid then stays high until cfg_bready.
-* cfg_arready falls after the AR transfer and rises again after the R transfer. cfg_rvalid stays
-  high until cfg_rready.
-* A write and a read open together are served one at a time, in an order that is free. A read of an
-  address being written returns the old or the new value.
+  transfer and cfg_wready after the W transfer, and both are high again from the cycle after the B
+  transfer.
+* cfg_arready falls after the AR transfer and is high again from the cycle after the R transfer.
+* Requests are served one at a time in the order taken, and a read taken at the same edge as a
+  write's later half goes first. A request is issued at the cfg_clk edge that takes it (for a
+  write, the edge that takes its later half), or, while the other channel's request is being
+  served, at the edge at which that one is answered.
+* The register file takes a request at the first dsp_clk edge after the cfg_clk edge at which it
+  is issued. For a write that edge is called edge W below.
+* The response (cfg_bvalid or cfg_rvalid) rises at the second cfg_clk edge after the edge at which
+  its request is issued, and at the third for COEF and SNAP[w]. A BANK_SWAP write with bit 0 = 1
+  is answered at the second edge when no block is in the filter and at most 18 edges after it is
+  issued while blocks stream. cfg_bvalid then stays high until cfg_bready, and cfg_rvalid until
+  cfg_rready.
 
 cfg_bresp and cfg_rresp are OKAY (00) or SLVERR (10). A read answered with SLVERR returns data 0.
 
@@ -233,7 +242,8 @@ cfg_bresp and cfg_rresp are OKAY (00) or SLVERR (10). A read answered with SLVER
    * - Read of SNAP[w] while the snapshot is busy
      - SLVERR, data 0
      -
-   * - Any transfer open or accepted while the dsp domain is in reset
+   * - Any transfer open or accepted while the dsp domain is in reset, unless its response is
+       already presented
      - SLVERR, data 0
      - See Resets
 
@@ -279,14 +289,17 @@ Registers
      - Bit 0 = 1 arms the snapshot. Bit 0 = 0 does nothing.
    * - 0x014
      - BLOCK_COUNT
-     - RC/W
+     - WC
      - 0
-     - Blocks whose dec_last was sent, 32 bits, wrapping. Any write clears it.
+     - Blocks whose dec_last was sent, 32 bits, wrapping. A read leaves it unchanged, and any write
+       clears it.
    * - 0x018
      - FRAME_ERRORS
-     - RC/W
+     - WC
      - 0
-     - Discarded input blocks, 32 bits, saturating at all ones. Any write clears it.
+     - Discarded input blocks, 32 bits, saturating at all ones. A block is counted within 5 dsp_clk
+       cycles of the in_clk edge that takes its last beat (the early in_last or the 16th beat). A
+       read leaves it unchanged, and any write clears it.
    * - 0x020 + 4i
      - FFE_TAP[i], i = 0 to 6
      - RW
@@ -352,14 +365,16 @@ Registers
 
 Reads of FFE_TAP, DFE_TAP1, DFE_TAP2 and COEF return the current values sign-extended to 32 bits
 (COEF: re in bits 15:0, im in bits 31:16). A tap read while adaptation runs returns the value in use
-at that moment.
+at that moment. A tap write takes effect at W + 1. A written FFE_TAP is used by every symbol whose
+last sample pair enters the FFE at W + 1 or later, DFE_TAP1 by every symbol whose last pair enters
+at W - 4 or later, and DFE_TAP2 by every symbol whose last pair enters at W - 3 or later.
 
 CONTROL may be written at any time, also while blocks stream. A write takes effect in the register
-at the first dsp_clk rising edge after the cfg_clk edge at which the later of its AW and W transfers
-is taken, provided no read is open, and a read returns the new value from that edge on. The
-equalizers read CONTROL once per block, at the dsp_clk edge at which the block's first kept pair
-enters the FFE (the edge that ends the cycle in which the IFFT presents it). That edge comes 37
-dsp_clk cycles before the edge that presents the block's dec_last. Every symbol of the block is
+at edge W, which follows the cfg_clk edge that takes its later half unless a read taken at or before
+that edge is still being served (AXI4-Lite above), and a read returns the new value from that edge
+on. The equalizers read CONTROL once per block, at the dsp_clk edge at which the block's first kept
+pair enters the FFE (the edge that ends the cycle in which the IFFT presents it). That edge comes
+37 dsp_clk cycles before the edge that presents the block's dec_last. Every symbol of the block is
 equalized, sliced and adapted with the value read there. An LMS update keeps the step of the block
 whose symbol built it, and it is applied only when the adapt bit is set both for that block and for
 the block in which it lands, as the specification's LMS equations give.
@@ -370,10 +385,11 @@ accepted after the answer goes to the new shadow bank. A COEF write changes its 
 no other. Both banks hold arbitrary
 values after power-up, and software loads them.
 
-After an arm, capture starts with the first kept sample of the next block that enters the FFE and
-takes 1,024 consecutive kept samples (all 58 of each block) across blocks. busy is set from the
-arm to the last write. done is set after the last write and cleared by the next arm. An arm while
-busy restarts the capture.
+An arm (SNAP_CTRL written with bit 0 = 1) acts at W + 1. Capture starts with the first block whose
+first kept pair enters the FFE after W + 1 (a block entering at W + 1 is skipped) and takes 1,024
+consecutive kept samples (all 58 of each block) across blocks. busy is set from the arm to the last
+write. busy falls and done rises 19 dsp_clk cycles after the first kept pair of the capture's 18th
+block enters the FFE, and done is cleared by the next arm. An arm while busy restarts the capture.
 
 Requests that meet
 ------------------
@@ -385,38 +401,42 @@ Requests that meet
    * - Case
      - Outcome
    * - A write and a read open together
-     - Served one at a time, order free. A read of the address being written returns the old or the
-       new value.
+     - Served one at a time (AXI4-Lite above). A read of the address being written returns the old
+       value if it is taken at or before the edge that takes the write's later half, else the new
+       one.
    * - A clearing write to BLOCK_COUNT or FRAME_ERRORS in the cycle of a counted event
      - The event is counted after the clear, and the counter reads 1.
    * - A tap write in the cycle of an LMS update of that tap
      - The written value holds and the update is lost.
    * - A COEF read open together with a BANK_SWAP write
-     - The read returns the coefficient from the bank that was shadow before or after the swap,
-       depending on the free order.
+     - The read returns the coefficient from the bank that was shadow before the swap if it is
+       taken at or before the edge that takes the write's later half, else from the new shadow
+       bank.
    * - A COEF access while the filter runs
      - No contention. AXI reaches only the shadow bank.
    * - A BANK_SWAP request while blocks stream back to back
      - The swap happens between two blocks, and no block mixes banks.
    * - A second BANK_SWAP after the first's answer
      - The banks swap back at the next boundary.
-   * - An arm in the cycle in which a block's first kept sample reaches the snapshot
-     - Capture starts with that block or the next one (free).
+   * - An arm that acts at the edge at which a block's first kept pair enters the FFE
+     - Capture starts with the next block.
    * - A CONTROL write that takes effect at the edge at which a block's first kept pair enters the
        FFE
      - The block uses the old value, and the new one applies from the next block on. No block
        uses two values.
    * - A tap write while adaptation is off and updates of an earlier block are still waiting
-     - The waiting updates are dropped, and the tap keeps the written value.
+     - The waiting updates are dropped when the block in which they land has adaptation off, and
+       the tap then keeps the written value.
 
 Resets
 ------
 
 Each reset pin is asynchronous and is synchronized on both edges. It must stay low for at least
-16 ns (8 cfg_clk or 10 in_clk cycles), so that every crossing sees it, and the clocks must run
+16 ns (9 cfg_clk or 10 in_clk cycles), so that every crossing sees it, and the clocks must run
 during reset. A domain is in reset from the second rising edge of its clock after its pin falls to
-the second rising edge after the pin rises. No transfer completes at an edge at which the logic
-behind the port is in reset. A transfer at the edge at which the domain enters reset completes
+the second rising edge after the pin rises. No transfer completes at an edge at which the port's
+own domain (in for the input stream, cfg for AXI) is in reset, and a dsp reset reaches both ports
+as the table below gives. A transfer at the edge at which the domain enters reset completes
 normally. A ready that is not held low for another reason is high again right after the edge at
 which its domain leaves reset, so a request presented in the first cycle after that edge is taken
 at the next edge.
@@ -431,8 +451,9 @@ at the next edge.
      - cfg_rst_n alone
    * - in_ready
      - Low while the in domain is in reset. After it leaves reset, in_ready stays low until the
-       slot counts have been cleared on both sides (about 20 ns, longer while a block is still being
-       read), and then follows the admission rule.
+       slot counts have been cleared on both sides (at most 30 ns after the later reset pin rises,
+       and up to 32 dsp_clk cycles more while a block is still being read), and then follows the
+       admission rule.
      - Falls within one dsp_clk and four in_clk cycles (7.4 ns) after the dsp domain enters reset.
        Beats taken before that are dropped. After the dsp reset ends, as for the in reset.
      - Not affected.
@@ -451,10 +472,11 @@ at the next edge.
      - Not affected.
    * - AXI
      - Not affected.
-     - The readies fall after the first cfg_clk edge at which the dsp domain is in reset and rise
-       after the first cfg_clk edge at which it is out of it. Every transfer open or accepted at
-       that first edge ends with SLVERR. A write with only one half accepted is answered once its other
-       half has been taken after the readies rise.
+     - The readies fall after the first cfg_clk edge after the dsp_clk edge at which the dsp
+       domain enters reset, and rise after the first cfg_clk edge after the dsp_clk edge at which
+       it leaves reset. Every transfer open or accepted at that first edge ends with SLVERR, unless
+       its response is already presented, which stands. A write with only one half accepted is
+       answered once its other half has been taken after the readies rise.
      - The readies, cfg_bvalid and cfg_rvalid are low while the cfg domain is in reset. Every
        transfer in flight is lost, so the coefficient manager's AXI master must be reset with it.
    * - Registers
@@ -484,4 +506,5 @@ gives the number of at-speed pulses on its scan_pulses port, and the cfg domain 
 pulse. While scan_mode is high each domain's reset follows its reset pin directly, so in_ready and
 the AXI readies, cfg_bvalid and cfg_rvalid are low while their reset pin is low, with no clock edge
 needed. Otherwise the functional outputs follow whatever the chains loaded and carry no meaning to
-the slice's neighbours. The cfg domain must be reset after test mode. This and the other tester rules are in the specification's test section.
+the slice's neighbours. Every domain is reset after test mode, the cfg domain before the first AXI
+transfer. This and the other tester rules are in the specification's test section.

@@ -190,8 +190,8 @@ Admission
 
 The latency budget leaves 45 dsp_clk cycles from a block's first beat to the start of its first
 read. The writer therefore raises in_ready for a block's first beat only when that block's read is
-certain to start within 45 cycles. Beats 2 to 16 of an admitted block are never stalled by the
-slice.
+certain to start within 45 cycles (49 where r, the in_clk period over the dsp_clk period, is below
+1.7). Beats 2 to 16 of an admitted block are never stalled by the slice.
 
 The reader starts a block as soon as the synchronized full count shows it, or right after the block
 before it, and reads blocks back to back. The free count reaches the writer too late to show how
@@ -209,8 +209,8 @@ cycles plus the 4-cycle start delay for each block still committed and not freed
 two to four in_clk cycles, at most 7.2 dsp_clk cycles, to reach the writer's backlog register. The
 writer therefore sets the model to the upper bound (32 cycles a block plus 4) where the model stands
 above it, and also where it stands more than 7.2 cycles below the lower bound (32 cycles a block),
-since the model has then turned optimistic. At r = 1.7 (r is the in_clk period over the dsp_clk
-period) the model is exact and neither test binds, so admission is release 1.1's.
+since the model has then turned optimistic. At r = 1.7 the model is exact and neither test binds,
+so admission is release 1.1's.
 
 .. list-table:: Drain and re-alignment over the range of r
    :header-rows: 1
@@ -282,8 +282,8 @@ is always free when the backlog test passes, so the slot test never binds in ope
 as a guard.
 
 A block with a pause inside it commits late and is read late, and the model then holds back the
-blocks after it, so no other block is delayed beyond 45 cycles. The bench checks the result through
-each block's overall latency.
+blocks after it, so no other block is delayed beyond the admission bound. The bench checks the
+result through each block's overall latency.
 
 Note that the bench's source sends 17 beats every 20 in_clk cycles at both grades. That is exactly
 the mission's rate, but at the fast grade it is 1.4391 new samples a dsp_clk cycle, so the bench's
@@ -426,8 +426,9 @@ Feedback equalizer
 ~~~~~~~~~~~~~~~~~~
 
 The two 18-bit signed saturating accumulators bacc_1 and bacc_2 give b_i = bacc_i >> 8 (10-bit
-signed, 1.0 = 128), and both reset to 0. A decided symbol has the level a_j = 2 sym_j - 3. Within a
-block, symbol 0 takes both earlier levels as 0 and symbol 1 takes the level two back as 0::
+signed, 1.0 = 128), and both reset to 0. A register write sets bacc_i = value << 8. A decided symbol
+has the level a_j = 2 sym_j - 3. Within a block, symbol 0 takes both earlier levels as 0 and symbol
+1 takes the level two back as 0::
 
     v_j = wrap10(z_j - b_1(j) * a_(j-1) - b_2(j) * a_(j-2))
     sym_j = (v_j + 512) >> 8                     0 to 3, sent as dec_symbol
@@ -456,14 +457,18 @@ dfe_step[b]), read once as its first kept pair enters the FFE::
 
 Symbol j uses c(j) and b(j), and an index below 0 gives no update. Symbol j's error therefore first
 affects symbol j + 16. The delay counts symbols, not cycles, so pending updates are held across the
-gaps between blocks until the symbols that must see them. An update keeps the step of the block
-that built it, also when it lands in the next block. It is applied only when adaptation is on for
-both the block that built it and the block in which it lands. Updates still waiting across a gap
-are therefore dropped once adaptation has been switched off, and a tap written in that gap keeps
-its value. Both equalizers see one CONTROL value per block, because the feedback equalizer takes
-its copy from the block as it arrives and not from the register. Release 1.0 used the adapt bits
-as they stood at each update and allowed CONTROL writes only while no block was between the IFFT
-and dec_last. A tap write takes effect for the next symbol that enters the FFE.
+gaps between blocks until the symbols that must see them. An update keeps the step of the block that
+built it, also when it lands in the next block. It is applied only when adaptation is on for both
+the block that built it and the block in which it lands. Updates still waiting across a gap are
+therefore dropped when the block in which they land has adaptation off, and a tap written in that
+gap then keeps its value. Both equalizers see one CONTROL value per block, because the feedback
+equalizer takes its copy from the block as it arrives and not from the register. Release 1.0 used
+the adapt bits as they stood at each update and allowed CONTROL writes only while no block was
+between the IFFT and dec_last. A tap write takes effect between two symbols, at the edge that the
+interface specification gives (section Registers). The feedback equalizer reads b_2 four cycles and
+b_1 five cycles after the FFE reads c_i, so a written b_2 is first used by a symbol that entered the
+FFE four cycles before the first symbol that uses a written c_i, and a written b_1 five cycles
+before it.
 
 Snapshot
 --------
@@ -698,8 +703,8 @@ given in the interface specification. Inside the block the sides behave as follo
        are kept.
      - The in side sees the reader's restart, drops its in_ready and its partial block, and holds
        its counts at zero with its clear request high.
-     - The AXI slave sees dsp_reset. Its readies are low, every open transfer ends with SLVERR and
-       both ends of the toggles are cleared.
+     - The AXI slave sees dsp_reset. Its readies are low, every open transfer whose response is
+       not yet presented ends with SLVERR and both ends of the toggles are cleared.
    * - cfg alone
      - The AXI slave restarts and every transfer in flight is lost.
      - Not affected.
@@ -712,9 +717,10 @@ handshake. The in side holds its clear request high while it is in reset or sees
 restart, which a dsp reset sets. The dsp side, once out of reset and with no block being read (or
 restarting), clears its end and raises the acknowledge. The in side then drops the request, the dsp
 side drops the acknowledge, and the in side admits blocks again once it sees the acknowledge low.
-Two crossings each way take about 20 ns after the later reset ends, plus the rest of any block still
-being read. Because the dsp side waits for the read to finish, a restarted writer can never
-overwrite a slot that is still being read.
+The handshake takes two crossings each way after the later reset ends, plus the rest of any block
+still being read, and the interface specification bounds the time until in_ready rises. Because the
+dsp side waits for the read to finish, a restarted writer can never overwrite a slot that is still
+being read.
 
 The dsp side's state (acknowledge, restart) crosses to in_clk through one synchronizer and must
 change one bit at a time. A dsp reset therefore sets restart at its first edge and clears the
@@ -754,7 +760,7 @@ The tester must keep these rules:
 * scan_en stays low for at least 20 ns in each capture.
 * scan_pulses_dsp and scan_pulses_in are set before scan_en falls and held through the capture.
 * dsp_clk and in_clk run through every test mode.
-* The cfg domain is reset (cfg_rst_n) after leaving test mode, before the first AXI transfer.
+* Every domain is reset after test mode, the cfg domain before the first AXI transfer.
 
 The OCC's first capture pulse comes at least two full cycles of its clock after scan_en falls at
 the pin (1.9 ns on dsp_clk), so scan_en must have settled at every scan flop by then. Its arrival is
@@ -1165,7 +1171,8 @@ block's CONTROL at that block's entry, and its arithmetic is held to the generat
      - A CONTROL write in traffic before the first reset. At the second reset a CONTROL value is
        pending that no block has read, and the blocks after the reset must run with CONTROL's
        reset value and leave the taps at theirs. A third reset takes a read at the first cfg_clk
-       edge at which the dsp domain is in reset, which must end with SLVERR and data 0.
+       edge after the dsp_clk edge at which the dsp domain enters reset, which must end with
+       SLVERR and data 0.
 
 The patched RTL also asserts in ``rxeq_in_reader`` that the reader state (acknowledge, restart)
 changes one bit at a time, and every run checks it.
