@@ -315,6 +315,14 @@ keeps these rules at the block's pins:
   the chains leave the slot counts, the reader state and the taps as they loaded them, and the cfg
   clock mux switches on the raw scan_mode and can cut a cfg_clk pulse.
 
+scan_en's fall reaches the last of the block's dsp_clk scan enables 637.4 ps after the pin at SS
+(run scan_enable_timing), against the 1.807 ns that the block allows at the fast grade (two dsp_clk
+cycles, less the enable's setup time). The OCCs sample scan_en inside the block, so the chip's
+scan_en path from the tester delays them and the enables alike and takes none of that margin. It
+does count in the cfg domain, which the tester captures with its own scan_clk pulse: there the
+chip's scan_en path, less its scan_clk path, adds to the block's 639.3 ps, and the sum must stay
+within a scan_clk period.
+
 scan_mode and scan_en must be low in func. While scan_mode is high the block's functional outputs
 carry no meaning, except that the readies follow their reset pins.
 

@@ -762,9 +762,16 @@ The tester must keep these rules:
 * dsp_clk and in_clk run through every test mode.
 * Every domain is reset after test mode, the cfg domain before the first AXI transfer.
 
-The OCC's first capture pulse comes at least two full cycles of its clock after scan_en falls at
-the pin (1.9 ns on dsp_clk), so scan_en must have settled at every scan flop by then. Its arrival is
-read from the shift-mode report.
+The OCC's first capture pulse comes at least three cycles of its clock after scan_en falls at the
+pin (the edge that first sees it low, the second synchronizer flop and the state register come
+first), so scan_en must have settled at every scan enable by then. We hold every scan flop's and
+clock gate's SE to two of those cycles, which leaves the first edge to the synchronizer: 1.807 ns on
+dsp_clk at the fast grade and 3.2 ns on in_clk, less the enable's setup time, and a scan_clk period
+in the cfg domain. scripts/scan_enable_timing.tcl times the fall from the pin on the routed database
+with its SPEF at SS, in capture mode with scan_en free and no clock latency, and fails on a miss or
+on an enable that scan_en does not reach. In run scan_enable_timing the latest fall reached a
+dsp_clk enable at 637.4 ps (1,109.8 ps to spare), an in_clk enable at 491.5 ps and a cfg enable at
+639.3 ps.
 
 Every flop other than the OCCs' and the reset synchronizers' is a scan flop (SDFH, QN output only,
 so chains invert). The OCC flops make the test clocks, and the reset synchronizers are bypassed in
@@ -1246,6 +1253,11 @@ below are on release 2.0's routed design at the fast grade (run release_2.0).
    * - ``scripts/clock_insertion.tcl``
      - Insertion and skew per domain, with the SPEF
      - Pass, dsp_clk 304.5 ps and 48.7 ps of skew at most
+   * - ``scripts/scan_enable_timing.tcl``
+     - scan_en's fall from the pin to every scan enable at SS with the SPEF, in capture mode with
+       scan_en free, against two cycles of the enable's clock or a scan_clk period
+     - Pass at 903.529 ps, latest fall 637.4 ps on dsp_clk, 1,109.8 ps to spare (run
+       scan_enable_timing, on the same database rebuilt)
    * - ``scripts/capture_timing.tcl``
      - Capture-mode timing of every dsp_clk and in_clk path against the functional period, with
        the SPEF at SS and FF

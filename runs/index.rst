@@ -276,3 +276,12 @@ detailed routing.
      - 0
      - 0
      - 10,547 (9,447 cells + 1,100 macros)
+   * - `scan_enable_timing <scan_enable_timing.rst>`_
+     - scan_en's fall at every scan enable of release 2.0's routed database (rebuilt) at SS: latest
+       637.4 ps on dsp_clk against 1.807 ns less setup, 1,109.8 ps to spare; no layout change
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -23,6 +23,8 @@ for corner in SS FF; do
 done
 CAPTURE_DB=$odb CAPTURE_SPEF=$spef \
   $openroad -exit -no_splash -threads $threads scripts/capture_timing.tcl || status=1
+SCAN_ENABLE_DB=$odb SCAN_ENABLE_SPEF=$spef \
+  $openroad -exit -no_splash -threads $threads scripts/scan_enable_timing.tcl || status=1
 LAYOUT_ODB=$odb \
   $openroad -exit -no_splash -threads $threads scripts/check_layout.tcl || status=1
 bash scripts/scan_shift_sim.sh $netlist $results/scan_chains.txt || status=1

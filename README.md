@@ -52,7 +52,7 @@ grade only where the locked bench cannot serve it:
   each row's reason. `--release` of rxeq_slice-fast fails on those items (bench, gatesim), as a
   release takes no pending row.
 - The project's own checks pass on that database at the fast grade (insertion and skew, clock
-  balance, capture timing, layout, scan shift, OCC simulation, four-state runs, LEF pin shapes),
+  balance, capture timing, scan enable timing, layout, scan shift, OCC simulation, four-state runs, LEF pin shapes),
   and the hand-off views were built and read back.
 - The RTL is frozen as of commit 42b227d (the specification's section RTL freeze).
 
@@ -113,6 +113,7 @@ and each was seen to fail once on a bad input.
 | scripts/clock_insertion.tcl | insertion from each clock port through its OCC and skew per domain (350 ps and 80 ps), on the routed database with its SPEF |
 | scripts/clock_balance.tcl | insertion min, mean and max per domain at SS and at FF, and the cfg to dsp slacks, for balancing the chip's tree |
 | scripts/capture_timing.tcl | capture-mode timing of every dsp_clk and in_clk path against the fast grade's period, at SS and FF with the SPEF |
+| scripts/scan_enable_timing.tcl | scan_en's fall from the pin to every scan enable of the routed database, with its SPEF at SS, in capture mode with scan_en free, against two cycles of the enable's capture clock (the OCC's first pulse comes later) or, in the cfg domain, a scan_clk period |
 | scripts/scan_shift_sim.sh | a shift through every chain of the routed netlist |
 | scripts/occ_sim.sh | the OCC zero-delay simulation on the routed netlist's OCCs |
 | scripts/xcheck_sim.sh | a four-state Icarus run with no unknown control output after each reset, on the RTL and on the routed netlist |
