@@ -498,10 +498,8 @@ refuses one without chains. It cuts each OCC out as the input cone of its clock 
 them zero-delay through 300 random test sessions (seed 1), with dsp_clk at 903.529 ps, every
 control edge at a random phase of the fast clocks and the tester's rules kept. It checks every
 rising and falling edge of each OCC's output against its sources, so a runt pulse fails wherever
-it comes from. It passes. In run release_2.0 the ``make signoff`` invocation itself ran the
-simulation with dsp_clk at the mission's 941.176 ps, because the bench then had that period built
-in; the run at the fast grade below was made afterwards on the same netlist (scripts/occ_sim.sh
-now takes the period from ``GRADE``), and both pass.
+it comes from. It passes on run release_2.0's final netlist, and again within the ``make
+signoff`` of run release_2.0_rebuild, which rebuilt the same netlist.
 
 .. list-table:: OCC netlist simulation at the fast grade, run release_2.0's final netlist
    :header-rows: 1

@@ -285,3 +285,13 @@ detailed routing.
      - 
      - 
      - 
+   * - `release_2.0_rebuild <release_2.0_rebuild.rst>`_
+     - one make signoff of commit 16fefc5 from a clean checkout: the same database and recorded
+       figures as release_2.0, rxeq_slice SIGNOFF PASS, rxeq_slice-fast OPEN on the locked bench's
+       workload runs, own checks pass, views equal to a second build
+     - +21.2 (fast), +57.7 (mission)
+     - 0
+     - +3.07 (FF)
+     - 0
+     - 0
+     - 10,547 (9,447 cells + 1,100 macros)

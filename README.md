@@ -22,8 +22,9 @@ releases 1.0 and 1.1 in [doc/releases.md](doc/releases.md). Runs and their recor
 
 Both configurations judge the same database: `signoff/rxeq_slice.toml` (the mission's grade) and
 `signoff/rxeq_slice_fast.toml` (`rxeq_slice-fast`). Every figure is release 2.0's, from run
-release_2.0 (the layout built from commit 2c6e9d4 with the sign-off configurations of f732d0a)
-unless another run is named; runs/signoff.csv holds sign-off's recorded figures of both.
+release_2.0 unless another run is named. Run release_2.0_rebuild, one `make signoff` of commit
+16fefc5 from a clean checkout, built the same database and recorded the same figures
+(runs/signoff.csv, which holds sign-off's recorded figures of both configurations).
 
 | target | mission's grade | fast grade | measured, mission / fast | run |
 |---|---|---|---|---|
@@ -36,35 +37,34 @@ unless another run is named; runs/signoff.csv holds sign-off's recorded figures 
 | static IR drop per rail | 3% | 3% (macros 1.57 and 2.61 mW) | 1.67% (VSS), 1.53% (VDD) at 100.6 mW / not measured (open) | release_2.0 |
 | SLVT share | at most 32% | at most 32% | 20.8% of cells, 20.6% of cell area | release_2.0 |
 | scan chains | 24 within 10% | 24 within 10% | 24 chains of 323 and 324 flops | release_2.0 |
+| scan_en fall at every scan enable, SS | before the OCC's first pulse (held to two cycles less setup) | the same, 1.807 ns on dsp_clk | 637.4 ps (dsp_clk), 491.5 ps (in_clk) | scan_enable_timing |
 | die, pins, supply straps | release 1.1's (193.968 x 121.230 um) | the same | equal: frozen 4 of 4, LEF pin shapes equal to the nanometre | release_2.0 |
 
 ## Status
 
 Release 2.0 (one layout for both grades) is signed off at the mission's grade and open at the fast
-grade only where the locked bench cannot serve it:
+grade only where the locked bench cannot serve it. Run release_2.0_rebuild is one `make signoff`
+of commit 16fefc5 in a clean checkout, which ended without error in 3 h 13 min:
 
-- `signoff run signoff/rxeq_slice.toml --record` on run release_2.0's database: every check passes
-  (29, and faults 27 of 27 in a run of its own), see record release_2.0 for how the runs went.
-  `signoff run --release` of rxeq_slice was not run yet.
+- `signoff run signoff/rxeq_slice.toml --record`: SIGNOFF PASS, 29 checks (faults 27 of 27).
+  `signoff run signoff/rxeq_slice.toml --release` on that database has not ended yet (record
+  release_2.0_rebuild).
 - `signoff run signoff/rxeq_slice_fast.toml --record`: SIGNOFF OPEN, 22 checks pass, and what is
   open (bench, gatesim, coverage, mutants, power, ir, goals) all stops on the locked bench's three
   workload runs, whose source gives 1.4391 samples a cycle at the fast grade. signoff/pending gives
   each row's reason. `--release` of rxeq_slice-fast fails on those items (bench, gatesim), as a
   release takes no pending row.
 - The project's own checks pass on that database at the fast grade (insertion and skew, clock
-  balance, capture timing, scan enable timing, layout, scan shift, OCC simulation, four-state runs, LEF pin shapes),
-  and the hand-off views were built and read back.
+  balance, capture timing, scan enable timing, layout, scan shift, OCC simulation, four-state runs,
+  LEF pin shapes).
+- The hand-off views were built and read back, and equal those of a second build byte for byte,
+  apart from the GDS and SPEF timestamps.
 - The RTL is frozen as of commit 42b227d (the specification's section RTL freeze).
 
 Open:
 
-- The clean-checkout `make signoff` of run release_2.0 built the database, the views, the fast
-  configuration's sign-off and the own checks in one invocation, but its mission sign-off was
-  killed by the kernel's out-of-memory killer during the faults check (every other check had
-  passed), while a fast `--release` run was loading the machine beside it. The mission sign-off
-  was run again on the same database, and a one-invocation run of the final commit and the
-  `--release` runs remain to be done.
-- The locked bench's source rate at the fast grade, above.
+- The locked bench's source rate at the fast grade, above. The fast grade's power and IR drop are
+  therefore not measured.
 
 ## Building and testing
 
