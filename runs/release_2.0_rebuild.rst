@@ -118,8 +118,15 @@ the machine.
 Release
 -------
 
-``signoff run signoff/rxeq_slice.toml --release -j 8 --out build/signoff/release`` started in the
-same checkout at 06:58, beside the own checks. It had not ended when this record was written.
+``signoff run signoff/rxeq_slice.toml --release -j 8 --out build/signoff/release`` ran in the same
+checkout from 06:58, beside the own checks for their last eight minutes, and ended after 3,858 s::
+
+   PASS  faults       27 of 27 items passed, 1657 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS rxeq_slice: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+Every check of the record run passed again, and the record check compared the 20 figures with
+runs/signoff.csv.
 
 Not done
 --------

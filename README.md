@@ -47,8 +47,8 @@ grade only where the locked bench cannot serve it. Run release_2.0_rebuild is on
 of commit 16fefc5 in a clean checkout, which ended without error in 3 h 13 min:
 
 - `signoff run signoff/rxeq_slice.toml --record`: SIGNOFF PASS, 29 checks (faults 27 of 27).
-  `signoff run signoff/rxeq_slice.toml --release` on that database has not ended yet (record
-  release_2.0_rebuild).
+  `signoff run signoff/rxeq_slice.toml --release` on that database: SIGNOFF PASS, 30 checks, the
+  record's 20 figures within their bounds.
 - `signoff run signoff/rxeq_slice_fast.toml --record`: SIGNOFF OPEN, 22 checks pass, and what is
   open (bench, gatesim, coverage, mutants, power, ir, goals) all stops on the locked bench's three
   workload runs, whose source gives 1.4391 samples a cycle at the fast grade. signoff/pending gives
