@@ -213,10 +213,11 @@ without waiting for the valid. The slave holds one write and one read.
 * The register file takes a request at the first dsp_clk edge after the cfg_clk edge at which it
   is issued. For a write that edge is called edge W below.
 * The response (cfg_bvalid or cfg_rvalid) rises at the second cfg_clk edge after the edge at which
-  its request is issued, and at the third for COEF and SNAP[w]. A BANK_SWAP write with bit 0 = 1
-  is answered at the second edge when no block is in the filter and at most 18 edges after it is
-  issued while blocks stream. cfg_bvalid then stays high until cfg_bready, and cfg_rvalid until
-  cfg_rready.
+  its request is issued, and at the third for a COEF read, a COEF write with cfg_wstrb = 1111 and a
+  SNAP[w] read. A refused write (SLVERR) is answered at the second. A BANK_SWAP write with bit 0 = 1
+  and cfg_wstrb = 1111 is answered at the second edge when no block is in the filter and at most 18
+  edges after it is issued while blocks stream. cfg_bvalid then stays high until cfg_bready, and
+  cfg_rvalid until cfg_rready.
 
 cfg_bresp and cfg_rresp are OKAY (00) or SLVERR (10). A read answered with SLVERR returns data 0.
 

@@ -1148,13 +1148,12 @@ twelve runs.
        a block.
 
 Release 1.1 has its own bench, the patched copy that ``make control-src`` writes from
-``eco/control.patch``. It keeps twelve runs. The ``stalls`` run becomes ``control``, and two
-other runs gain checks of the per-block CONTROL. The bench places every CONTROL write from the
-port timing alone. A write takes effect one dsp_clk edge after the cfg_clk edge that took its later
-half, and a block reads CONTROL 37 cycles before its dec_last, as the interface specification
-states. A write that did not reach the block it was meant for fails the run. The model takes each
-block's CONTROL at that block's entry, and its arithmetic is held to the generated CONTROL case
-(``tests/cases/control_*``, listed in ``control_cases.txt``).
+``eco/control.patch``. It keeps twelve runs. The ``stalls`` run becomes ``control``, and two other
+runs gain checks of the per-block CONTROL. The bench places every CONTROL write from the port timing
+alone. A write takes effect at edge W, and a block reads CONTROL 37 cycles before its dec_last, as
+the interface specification states. A write that did not reach the block it was meant for fails the
+run. The model takes each block's CONTROL at that block's entry, and its arithmetic is held to the
+generated CONTROL case (``tests/cases/control_*``, listed in ``control_cases.txt``).
 
 .. list-table::
    :header-rows: 1
